@@ -650,3 +650,110 @@ rising edge after the read edge. The segment buffer's port belongs to the
 segment writer, which grants the Doppler engine's reads when it does not
 write. The DDM banks' ports belong to the power stage, which grants the
 drain's reads when it does not use the bank.
+
+12. Floorplan
+=============
+
+The outline is a 3:2 rectangle, wider than tall, sized for a starting
+utilization of 46%, where utilization is standard-cell area over the core
+area left after the macros and their halos. The macro area is 2.10 mm2 (six
+683.1 x 416.5 um banks, one 479.8 x 397.5 um segment buffer and one 455.3 x
+446.5 um bit buffer). With about 0.56 mm2 of standard cells after scan, the
+core is about 3.47 mm2, or 2,280 x 1,520 um. The first synthesis replaces the
+cell estimate, and the run record gives the figures of each run.
+
+The six 2 KB macros form an east block of two columns and three tiers:
+
+* The block stands about 10 um inside the north, east and south core edges.
+  That margin is a placement blockage, because rows that short get no taps,
+  and it lets the port-1 tie-offs on those edges be routed.
+* The north tier (``u_ddm0``, ``u_ddm1``) faces south, and the middle
+  (``u_ddm2``, ``u_ddm3``) and south (``u_coh0``, ``u_coh1``) tiers face
+  north. Channel N (about 125 um) thus serves the four DDM banks with the
+  power stage, drain and FIFO, and channel S (about 125 um) the two
+  coherent banks with the Doppler engine.
+* The three tiers fill 3 x 416.5 + 2 x 125 + 2 x 10 = 1,520 um, and the two
+  columns with their 60 um gap 2 x 683.1 + 60 = 1,426 um, which leaves a west
+  zone of about 840 um and a routing gap before the west-facing port-0
+  pins of ``u_ddm0``, ``u_ddm2`` and ``u_coh0``.
+
+The west zone holds the tracking channels and loop unit in the north, the
+replicas and correlator rows (west to east) below them, and the bit buffer
+free-standing between the loop unit and the replica heads, with routing on
+all four sides for its two ports. The segment buffer sits at the south of the
+west zone beside channel S, with the same edge margin. Macros are mirrored,
+never rotated, so their met4 pins keep vertical access and their met3 pins
+horizontal access. Signals stay on met1 to met4 and cannot cross a macro.
+
+The pins are placed by interface.
+
+======  ==================================================
+Edge    Pins
+======  ==================================================
+West    ``clk_core``, ``rst_core_n``, ``fe_*``
+East    ``clk_pl``, ``rst_pl_n``, ``m_axis_*``
+North   ``clk_ring``, ``rst_ring_n``, ``ring_*``
+South   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+======  ==================================================
+
+The power grid has rails on met1, vertical met4 straps over the standard
+cells, and horizontal met5 straps across the whole block, macros included,
+whose met4 rings join them. The met5 straps are the supply pins, fed where
+they meet the block edges. The static drop limit is 3% per rail at ss with
+8 mW in every macro (64 mW) and about 35 mW of logic.
+
+13. Timing budgets
+==================
+
+The budgets below are at the slow corner (ss, 1.60 V, 100 C) with 0.37 ns
+setup uncertainty and 5% derates on cells and nets.
+
+The SRAM macros have typical views only. A flat 10% derate does not cover
+the slow corner, because the standard cells' own clock-to-output arc
+(``dfxtp_1``, mid-table) is 2.11 times slower at ss and 0.64 times as fast
+at ff as at typical. The macros are therefore derated by these ratios, late
+and early, in every corner, which is stricter than the 10% that sign-off
+requires. The typical access from the falling edge is 0.38 to 0.53 ns, or
+about 1.12 ns at ss.
+
+=============================  ==========================================
+Path                           Budget
+=============================  ==========================================
+West input to port register    12.219 - 7.94 - 0.37 = 3.91 ns
+Port register to west output   3.91 ns, clock-to-output included
+SRAM data to register          6.11 - 1.12 access - 0.37 - 0.50 scan-flop
+                               setup - 0.25 split-branch derate = 3.87 ns,
+                               plus the macro's early offset
+Register to SRAM inputs        12.219 - 0.37 - 0.22 setup - offset
+Register to register           11.85 ns less derates, about nine gate
+                               levels a stage
+East ports                     20 - 8.0 - 0.37 = 11.63 ns
+North ports                    100 - 45 - 0.37 = 54.63 ns
+Crossings and reset inputs     ``set_max_delay`` of 12.0 ns at most
+=============================  ==========================================
+
+14. Clock tree and skew schedule
+================================
+
+``clk_core`` enters at the west edge. Its insertion delay is at most 3.5 ns,
+matched to the front end, and the skew among unscheduled registers is at
+most 0.6 ns. Every SRAM clock pin is scheduled early, so that the half-cycle
+read paths gain the offset, which comes out of the address and write-data
+paths of the same macro (more than 5 ns to spare). Port registers are never
+scheduled, because the west ports leave only 3.9 ns.
+
+An offset is a difference of tree delays, which shrinks about 2.2 times from
+ss to ff, so each offset is planned per corner from the cells that build it
+and checked at its own corner, within 0.15 ns. The first plan is given
+below; the trial's placed timing sets the final values, and the skew
+schedule table generated from the routed design gives each achieved
+latency.
+
+==================================  ==========  ==========  ====================
+Sinks                               Plan ss     Plan ff     Cause
+==================================  ==========  ==========  ====================
+``u_coh0``, ``u_coh1`` clock pins   -0.50 ns    -0.23 ns    Coherent ring read
+``u_ddm0`` to ``u_ddm3`` clock pins -0.50 ns    -0.23 ns    DDM ring read
+``u_segbuf`` clock pin              -0.50 ns    -0.23 ns    Segment word capture
+``u_bitbuf`` clock pin              -0.50 ns    -0.23 ns    Replica bit capture
+==================================  ==========  ==========  ====================
