@@ -162,7 +162,7 @@ class Scene:
         self.write(ch_code(c), code)
         self.write(ch_phase(c), (chip << 22) | fraction)
         self.start_phase[c] = (chip << 32) + (fraction << 10)
-        ctrl = ((tx.prn - 1) << 8) | (int(closed) << 1) | int(enable)
+        ctrl = ((tx.prn - 1) << 8) | (int(closed) << 1) | 1
         if enable:
             self.write(ch_ctrl(c), ctrl)
         return ctrl
@@ -314,6 +314,12 @@ def case_offset_change():
     """Offset changes at millisecond boundaries, a channel change at a page start."""
     scene = Scene(seed=404, count=pages_length(3))
     txs = sky(scene, pick_prns(scene.rng))
+
+    # Channels 0 and 2 decide bit 1 from their first dump on, so a jump
+    # that takes no new bit keeps the 0 taken before any decision.
+    for tx in (txs[0], txs[2]):
+        tx.carrier_phase = math.pi + 0.2
+        tx.bits[:] = 0
     scene.write(LOOKS, 2)
     scene.write(DOPPLER_STEP, 2)
     for c, tx in enumerate(txs):
@@ -411,6 +417,63 @@ def case_short_delay():
     return scene, scene.packed()
 
 
+# ---------------------------------------------------------------- case purposes
+def expect(condition, message):
+    if not condition:
+        raise RuntimeError(message)
+
+
+def take_at(takes, sample):
+    found = [n for n, t in enumerate(takes) if t.sample == sample]
+    return found[0] if found else None
+
+
+def check_fullscale(result):
+    prompts = [d.sums[2] for d in result.dumps if d.channel == 0]
+    expect(prompts == [196512, 196416, -196416], f"fullscale prompt sums {prompts}")
+    seg_i, _ = result.segments
+    for r in range(4):
+        expect(np.abs(seg_i[r]).max() == 12276, f"fullscale row {r} below full scale")
+
+
+def check_four_epochs(result):
+    samples = [[t.sample for t in takes] for takes in result.takes]
+    expect(all(s == samples[0] for s in samples), "four_epochs takes differ")
+    expect(any(t.decided for t in result.takes[2]), "four_epochs reads no row")
+
+
+def check_offset_change(result):
+    r0, _, r2, r3 = (result.takes[r] for r in range(4))
+    n = take_at(r2, MS_SAMPLES)
+    expect(n is not None and r2[n].epoch != r2[n - 1].epoch and r2[n].bit != r2[n - 1].bit,
+           "offset_change replica 2 does not cross an epoch with a new bit")
+    n = take_at(r0, MS_SAMPLES)
+    expect(n is not None and r0[n].epoch == r0[n - 1].epoch and r0[n].bit != r0[n - 1].bit,
+           "offset_change replica 0 jump takes no new bit")
+    expect(take_at(r3, MS_SAMPLES) is None and take_at(r3, 2 * MS_SAMPLES) is not None,
+           "offset_change channel change not at the page start")
+
+
+def check_closed_loop(result):
+    for d in result.dumps:
+        expect(d.carrier != result.registers[ch_carr(d.channel)], "closed_loop word unchanged")
+
+
+def check_short_delay(result):
+    rules = {t.decided for takes in result.takes for t in takes}
+    expect(rules == {True, False}, "short_delay does not use both bit rules")
+    late = [d.close for d in result.dumps if d.channel == 7]
+    expect(late and min(late) > 2 * MS_SAMPLES, "short_delay channel 7 did not start late")
+
+
+PURPOSES = {
+    "fullscale": check_fullscale,
+    "four_epochs": check_four_epochs,
+    "offset_change": check_offset_change,
+    "closed_loop": check_closed_loop,
+    "short_delay": check_short_delay,
+}
+
 CASES = {
     "workload": case_workload,
     "fullscale": case_fullscale,
@@ -450,6 +513,8 @@ def write_case(folder, scene, samples):
     result = model.CongaDdmModel(setup, events, samples).run()
     if result.hazards:
         raise RuntimeError(f"{folder.name}: " + "; ".join(result.hazards))
+    if folder.name in PURPOSES:
+        PURPOSES[folder.name](result)
 
     registers = final_registers(result, setup, events)
     folder.mkdir(parents=True, exist_ok=True)
