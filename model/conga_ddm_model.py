@@ -346,7 +346,6 @@ class CongaDdmModel:
 
     def channel_runs(self, c):
         runs = []
-        current = None
 
         def start(sample):
             ctrl = self.regs.value(ch_ctrl(c), sample)
