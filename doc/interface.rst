@@ -158,8 +158,11 @@ acknowledged and changes nothing.
 ============
 
 All registers are 32 bits and lie in the ``clk_core`` domain. Reads return
-the value last written (not yet in effect, for a pending setting), and 0 in
-unused bits and at unused addresses.
+the value last written (not yet in effect, for a pending setting), masked to
+its fields, and 0 at unused addresses. Any write to ``REP_SEL`` while
+running marks a channel change, even to the same channel; while it is
+pending, new offsets and Doppler words for that replica also wait for the
+page start.
 
 3.1 Global registers
 --------------------

@@ -163,7 +163,9 @@ boundary. At its start sample the channel takes
 * *m* = 0, *i* = ``CH_PHASE.chip``, *f* = ``CH_PHASE.frac`` x 2^10,
 * theta = 0, carrier word = ``CH_CARR``, code word = ``CH_CODE``,
 * loop integrators 0, and no decided bits (section 4.3),
-* the PRN from ``CH_CTRL``, held until the next start.
+* the PRN and the loop bit from ``CH_CTRL``, held until the next start.
+
+A channel that has never started counts as PRN 1 with phase (0, 0, 0).
 
 A stopped or never started channel has phi = (0, 0, 0) and makes no dumps.
 
@@ -195,8 +197,10 @@ phase, which leads the prompt chip by 8 samples.
 ----------
 
 A product is at most 12 in magnitude. At the nominal code rate a period is
-16,368 samples, so a sum is at most 12 x 16,368 = 196,416, which needs 19
-bits with sign (2^18 = 262,144). The sums wrap if one prompt period exceeds
+16,368 samples, so a sum is at most 12 x 16,368 = 196,416. The first dump
+after a start can cover 16,376 samples, since the prompt trails the start by
+8 samples, and reach 196,512. Both need 19 bits with sign (2^18 =
+262,144). The sums wrap if one prompt period exceeds
 21,845 samples, so the code word must stay above 0x0C00_0000 (a code rate
 at least 0.75 times nominal).
 
@@ -231,7 +235,8 @@ with arithmetic right shifts (rounding down) from ``LOOP_GAIN``:
 
     code word = CH_CODE + acc_d + (ed >>> KP_D)
 
-All sums wrap at 32 bits. When the loop is open, the words are set to the
+All sums wrap at 32 bits. ``CH_CARR``, ``CH_CODE`` and ``LOOP_GAIN`` are
+read at the service sample. When the loop is open, the words are set to the
 current ``CH_CARR`` and ``CH_CODE`` values and the integrators are left as
 they are. ``CH_PROMPT`` keeps the last IP and QP served.
 
@@ -274,9 +279,11 @@ field gives epochs (0 to 63), chips (0 to 1022) and a 16-bit fraction that is
 aligned to the top of the 32-bit fraction. The replica chip is CA(prn_c,
 *i_r*(s)).
 
-The replica epoch *m_r* changes at the first sample of each replica code
-period, and at any sample at which the offset, the channel or the channel's
-start changes phi_r by other than its normal step. At each such sample *t*
+The replica takes a new bit at sample 0, at the first sample of each
+replica code period, and at every sample at which a new channel, a new
+offset (even one that leaves *m_r* unchanged) or a start or stop of its
+channel takes effect. A Doppler-only change takes no bit. At each such
+sample *t*
 the replica takes its bit for the epoch, with (N, B, D) of its channel as in
 effect at *t*:
 
@@ -305,8 +312,8 @@ request ever waits.
 5.4 Correlator rows
 -------------------
 
-Row *r* mixes the nadir sample with its own carrier phase theta_r (start 0
-at sample 0, advanced by the Doppler word in effect) as in section 2.3, and
+Row *r* mixes the nadir sample with its own carrier phase theta_r (0 at
+sample 0, then advanced by the Doppler word in effect and never reset) as in section 2.3, and
 correlates it against the replica through a delay line of ``NUM_TAPS`` taps,
 four samples (a quarter chip) apart. Tap *k* sees x_r(s - 4k), with +1 for
 samples before sample 0:
@@ -358,8 +365,9 @@ segment index *q*, the phase index is
 
     P = ((b - 4) * q * STEP) mod 64
 
-with ``STEP`` = ``DOPPLER_STEP``, as in effect when the engine starts
-segment 0 of the millisecond. The bin offset is (b - 4) x STEP x 250 Hz,
+with ``STEP`` = ``DOPPLER_STEP`` as it stands at sample 16,368 *M* + 1,023
+(the end of segment 0 of millisecond *M*); it applies to all 16 segments of
+*M*. The bin offset is (b - 4) x STEP x 250 Hz,
 about the specular Doppler of the row. The rotation table holds
 C64[P] = round(128 cos(2 pi P / 64)) and S64[P] = C64[(P - 16) mod 64]. The
 quarter wave Q[0..16] below gives every entry by symmetry (C64[P] = Q[P] for
