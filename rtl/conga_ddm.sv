@@ -576,7 +576,6 @@ module conga_ddm #(
     logic [3:0][31:0]  ddm_wdata;
     logic [3:0][31:0]  ddm_rdata;
 
-    logic              drain_start;
     logic              drain_page;
     logic              drain_done;
     logic              drain_rd_en;
@@ -602,7 +601,6 @@ module conga_ddm #(
         .ddm_addr        (ddm_addr),
         .ddm_wdata       (ddm_wdata),
         .ddm_rdata       (ddm_rdata),
-        .drain_start     (drain_start),
         .drain_page      (drain_page),
         .drain_done      (drain_done),
         .drain_rd_en     (drain_rd_en),
@@ -655,15 +653,13 @@ module conga_ddm #(
     // ------------------------------------------------------------------------
 
     logic        fifo_wr_en;
-    logic [35:0] fifo_wr_data;
-    logic        fifo_wr_full;
-    logic        fifo_wr_empty;
+    logic [31:0] fifo_wr_data;
+    logic [4:0]  fifo_wr_count;
     logic        fifo_wr_flush;
     logic        fifo_rd_en;
-    logic [35:0] fifo_rd_data;
-    logic        fifo_rd_empty;
-    logic [35:0] fifo_rd_next;
-    logic        fifo_rd_next_valid;
+    logic        fifo_rd_held;
+    logic [31:0] fifo_rd_data;
+    logic        fifo_rd_valid;
     logic        fifo_rd_flush;
 
     ddm_drain #(
@@ -671,9 +667,8 @@ module conga_ddm #(
     ) u_drain (
         .clk            (clk_core),
         .rst_n          (core_rst_n),
-        .drain_start    (drain_start),
-        .drain_page     (drain_page),
         .page_waiting   (page_waiting),
+        .drain_page     (drain_page),
         .drain_done     (drain_done),
         .rd_en          (drain_rd_en),
         .rd_bank        (drain_rd_bank),
@@ -682,29 +677,26 @@ module conga_ddm #(
         .ddm_rdata      (ddm_rdata),
         .fifo_wr_en     (fifo_wr_en),
         .fifo_wr_data   (fifo_wr_data),
-        .fifo_wr_full   (fifo_wr_full),
-        .fifo_wr_empty  (fifo_wr_empty),
+        .fifo_wr_count  (fifo_wr_count),
         .fifo_wr_flush  (fifo_wr_flush)
     );
 
     async_fifo #(
-        .WIDTH (36),
+        .WIDTH (32),
         .DEPTH (16)
     ) u_fifo (
         .wr_clk        (clk_core),
         .wr_rst_n      (core_rst_n),
         .wr_en         (fifo_wr_en),
         .wr_data       (fifo_wr_data),
-        .wr_full       (fifo_wr_full),
-        .wr_empty      (fifo_wr_empty),
+        .wr_count      (fifo_wr_count),
         .wr_flush      (fifo_wr_flush),
         .rd_clk        (clk_pl),
         .rd_rst_n      (pl_rst_n),
         .rd_en         (fifo_rd_en),
+        .rd_held       (fifo_rd_held),
         .rd_data       (fifo_rd_data),
-        .rd_empty      (fifo_rd_empty),
-        .rd_next       (fifo_rd_next),
-        .rd_next_valid (fifo_rd_next_valid),
+        .rd_valid      (fifo_rd_valid),
         .rd_flush      (fifo_rd_flush)
     );
 
@@ -714,10 +706,9 @@ module conga_ddm #(
         .clk                (clk_pl),
         .rst_n              (pl_rst_n),
         .fifo_rd_en         (fifo_rd_en),
+        .fifo_rd_held       (fifo_rd_held),
         .fifo_rd_data       (fifo_rd_data),
-        .fifo_rd_empty      (fifo_rd_empty),
-        .fifo_rd_next       (fifo_rd_next),
-        .fifo_rd_next_valid (fifo_rd_next_valid),
+        .fifo_rd_valid      (fifo_rd_valid),
         .fifo_rd_flush      (fifo_rd_flush),
         .m_axis_tdata       (m_axis_tdata),
         .m_axis_tuser       (m_axis_tuser),
