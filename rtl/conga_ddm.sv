@@ -227,7 +227,6 @@ module conga_ddm #(
     time_base u_time_base (
         .clk                (clk_core),
         .rst_n              (core_rst_n),
-        .run                (run),
         .looks              (looks),
         .sample_strobe      (sample_strobe),
         .frame_cycle        (frame_cycle),
@@ -255,6 +254,7 @@ module conga_ddm #(
     logic [7:0][31:0]  ch_f;
     logic [7:0][4:0]   ch_prn;
     logic [7:0]        ch_jump;
+    logic [7:0]        ch_restart;
 
     logic [7:0]        dump_valid;
     logic [7:0][9:0]   dump_epoch;
@@ -277,9 +277,7 @@ module conga_ddm #(
     logic [7:0]        bb_p1_rdata;
 
     for (genvar c = 0; c < 8; c++) begin : g_chan
-        track_channel #(
-            .CHANNEL (c)
-        ) u_channel (
+        track_channel u_channel (
             .clk           (clk_core),
             .rst_n         (core_rst_n),
             .scan_en       (scan_en),
@@ -303,6 +301,7 @@ module conga_ddm #(
             .phase_f       (ch_f[c]),
             .prn           (ch_prn[c]),
             .jump          (ch_jump[c]),
+            .restart       (ch_restart[c]),
             .dump_valid    (dump_valid[c]),
             .dump_epoch    (dump_epoch[c]),
             .dump_sums     (dump_sums[c]),
@@ -316,11 +315,10 @@ module conga_ddm #(
         .sample_strobe (sample_strobe),
         .frame_cycle   (frame_cycle),
         .cur_slot      (cur_slot),
-        .ch_enable     (ch_enable),
+        .ch_restart    (ch_restart),
         .ch_loop       (ch_loop),
         .ch_carr_reg   (ch_carr_reg),
         .ch_code_reg   (ch_code_reg),
-        .ch_jump       (ch_jump),
         .kp_carr       (kp_carr),
         .ki_carr       (ki_carr),
         .kp_code       (kp_code),

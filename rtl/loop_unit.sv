@@ -1,0 +1,307 @@
+// ============================================================================
+// loop_unit.sv    Discriminators, loop filters and bit decisions
+// ============================================================================
+
+module loop_unit (
+    input  logic                  clk,
+    input  logic                  rst_n,
+    input  logic                  sample_strobe,
+    input  logic [2:0]            frame_cycle,
+    input  logic [2:0]            cur_slot,
+
+    input  logic [7:0]            ch_restart,
+    input  logic [7:0]            ch_loop,
+    input  logic [7:0][31:0]      ch_carr_reg,
+    input  logic [7:0][31:0]      ch_code_reg,
+    input  logic [4:0]            kp_carr,
+    input  logic [4:0]            ki_carr,
+    input  logic [4:0]            kp_code,
+    input  logic [4:0]            ki_code,
+
+    input  logic [7:0]            dump_valid,
+    input  logic [7:0][9:0]       dump_epoch,
+    input  logic [7:0][5:0][18:0] dump_sums,
+    output logic [7:0]            dump_taken,
+
+    output logic [7:0]            upd_strobe,
+    output logic [31:0]           upd_carr_word,
+    output logic [31:0]           upd_code_word,
+
+    output logic [7:0][9:0]       newest_epoch,
+    output logic [7:0]            newest_bit,
+    output logic [7:0][9:0]       decided_count,
+    output logic [7:0][18:0]      prompt_i,
+    output logic [7:0][18:0]      prompt_q,
+
+    output logic                  bb_en,
+    output logic                  bb_write,
+    output logic [9:0]            bb_addr,
+    output logic [7:0]            bb_wdata,
+    input  logic [7:0]            bb_rdata
+);
+
+    localparam int IE = 0;
+    localparam int QE = 1;
+    localparam int IP = 2;
+    localparam int QP = 3;
+    localparam int IL = 4;
+    localparam int QL = 5;
+
+    localparam logic [9:0] DECIDED_LIMIT = 10'd512;
+
+    // ------------------------------------------------------------------------
+    // Service slots
+    // ------------------------------------------------------------------------
+
+    // A dump waiting in the slot's channel in frame cycle 2 of sample s is
+    // served at s. The service then moves one stage per sample: discriminators
+    // and the bit-buffer read at s + 2, filters and the row write at s + 3,
+    // results in effect from the sample edge of s + 4. A restart of the
+    // channel in between cancels the results but not the row or the prompt.
+    logic [2:0] slot_age2;
+    logic [2:0] slot_age3;
+    logic [3:0] served;
+    logic [3:1] live;
+
+    assign slot_age2 = cur_slot - 3'd2;
+    assign slot_age3 = cur_slot - 3'd3;
+
+    always_comb begin
+        dump_taken = '0;
+        if (frame_cycle == 3'd2) begin
+            dump_taken[cur_slot] = dump_valid[cur_slot];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            served <= '0;
+            live   <= '0;
+        end else if (sample_strobe) begin
+            served[3:1] <= served[2:0];
+            live[1]     <= served[0] && !ch_restart[cur_slot];
+            live[2]     <= live[1] && !ch_restart[cur_slot - 3'd1];
+            live[3]     <= live[2] && !ch_restart[slot_age2];
+        end else if (frame_cycle == 3'd2) begin
+            served[0] <= dump_valid[cur_slot];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Discriminators, service sample + 2
+    // ------------------------------------------------------------------------
+
+    logic [5:0][18:0] dump;
+    logic [18:0]      early_i_abs;
+    logic [18:0]      early_q_abs;
+    logic [18:0]      late_i_abs;
+    logic [18:0]      late_q_abs;
+    logic [19:0]      carr_error_next;
+
+    assign dump            = dump_sums[slot_age2];
+    assign early_i_abs     = dump[IE][18] ? -dump[IE] : dump[IE];
+    assign early_q_abs     = dump[QE][18] ? -dump[QE] : dump[QE];
+    assign late_i_abs      = dump[IL][18] ? -dump[IL] : dump[IL];
+    assign late_q_abs      = dump[QL][18] ? -dump[QL] : dump[QL];
+    assign carr_error_next = dump[IP][18] ? -20'($signed(dump[QP])) : 20'($signed(dump[QP]));
+
+    // The early sum is built up into the code error over frame cycles 0 to 2
+    logic [20:0] code_error;
+    logic [18:0] early_q_part;
+    logic [19:0] late_sum;
+    logic [18:0] late_q_part;
+    logic [19:0] carr_error;
+    logic [9:0]  row_epoch;
+    logic        row_bit;
+
+    always_ff @(posedge clk) begin
+        case (frame_cycle)
+            3'd0: begin
+                code_error   <= {2'b00, early_i_abs};
+                early_q_part <= early_q_abs;
+                late_sum     <= {1'b0, late_i_abs};
+                late_q_part  <= late_q_abs;
+                carr_error   <= carr_error_next;
+                row_epoch    <= dump_epoch[slot_age2];
+                row_bit      <= dump[IP][18];
+            end
+            3'd1: begin
+                code_error <= code_error + {2'b00, early_q_part};
+                late_sum   <= late_sum + {1'b0, late_q_part};
+            end
+            3'd2: begin
+                code_error <= code_error - {1'b0, late_sum};
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    // Prompt status
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prompt_i <= '0;
+            prompt_q <= '0;
+        end else if (served[2] && (frame_cycle == 3'd0)) begin
+            prompt_i[slot_age2] <= dump[IP];
+            prompt_q[slot_age2] <= dump[QP];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Bit-buffer read-modify-write
+    // ------------------------------------------------------------------------
+
+    // Read in frame cycle 3 of s + 2, write in frame cycle 0 of s + 3. The
+    // read word is captured at the next edge with the bit merged in.
+    logic       row_read;
+    logic [7:0] row;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_read <= 1'b0;
+        end else begin
+            row_read <= served[2] && (frame_cycle == 3'd3);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (row_read) begin
+            for (int b = 0; b < 8; b++) begin
+                row[b] <= (slot_age2 == 3'(b)) ? row_bit : bb_rdata[b];
+            end
+        end
+    end
+
+    assign bb_en    = (served[2] && (frame_cycle == 3'd3)) || (served[3] && (frame_cycle == 3'd0));
+    assign bb_write = served[3] && (frame_cycle == 3'd0);
+    assign bb_addr  = row_epoch;
+    assign bb_wdata = row;
+
+    // ------------------------------------------------------------------------
+    // Loop filters, service sample + 3
+    // ------------------------------------------------------------------------
+
+    logic [7:0][31:0] carr_acc;
+    logic [7:0][31:0] code_acc;
+    logic [31:0]      carr_sum;
+    logic [31:0]      code_sum;
+    logic [19:0]      carr_part;
+    logic [20:0]      code_part;
+    logic [19:0]      carr_shift_in;
+    logic [20:0]      code_shift_in;
+    logic [4:0]       carr_shift;
+    logic [4:0]       code_shift;
+    logic [31:0]      carr_shifted;
+    logic [31:0]      code_shifted;
+    logic [9:0]       result_epoch;
+    logic             result_bit;
+
+    // One shifter per loop: the integral term in frame cycle 0, the
+    // proportional term in cycle 1.
+    assign carr_shift_in = (frame_cycle == 3'd0) ? carr_error : carr_part;
+    assign code_shift_in = (frame_cycle == 3'd0) ? code_error : code_part;
+    assign carr_shift    = (frame_cycle == 3'd0) ? ki_carr : kp_carr;
+    assign code_shift    = (frame_cycle == 3'd0) ? ki_code : kp_code;
+    assign carr_shifted  = 32'($signed(carr_shift_in)) >>> carr_shift;
+    assign code_shifted  = 32'($signed(code_shift_in)) >>> code_shift;
+
+    // carr_sum and code_sum hold the integral terms, then the integrators'
+    // new values, then the new words until the sample edge of s + 4.
+    always_ff @(posedge clk) begin
+        case (frame_cycle)
+            3'd0: begin
+                carr_sum     <= carr_shifted;
+                code_sum     <= code_shifted;
+                carr_part    <= carr_error;
+                code_part    <= code_error;
+                result_epoch <= row_epoch;
+                result_bit   <= row_bit;
+            end
+            3'd1: begin
+                carr_sum  <= carr_acc[slot_age3] + carr_sum;
+                code_sum  <= code_acc[slot_age3] + code_sum;
+                carr_part <= carr_shifted[19:0];
+                code_part <= code_shifted[20:0];
+            end
+            3'd2: begin
+                if (ch_loop[slot_age3]) begin
+                    carr_sum <= ch_carr_reg[slot_age3] + carr_sum + 32'($signed(carr_part));
+                    code_sum <= ch_code_reg[slot_age3] + code_sum + 32'($signed(code_part));
+                end else begin
+                    carr_sum <= ch_carr_reg[slot_age3];
+                    code_sum <= ch_code_reg[slot_age3];
+                end
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    // Integrators, cleared at every start of their channel. Starts fall on
+    // sample edges and integrator writes in frame cycle 2, so they share the
+    // write data.
+    logic [7:0]  acc_load;
+    logic [31:0] carr_acc_data;
+    logic [31:0] code_acc_data;
+
+    assign carr_acc_data = sample_strobe ? '0 : carr_sum;
+    assign code_acc_data = sample_strobe ? '0 : code_sum;
+
+    always_comb begin
+        acc_load = ch_restart;
+        if (live[3] && (frame_cycle == 3'd2) && ch_loop[slot_age3]) begin
+            acc_load[slot_age3] = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int c = 0; c < 8; c++) begin
+            if (acc_load[c]) begin
+                carr_acc[c] <= carr_acc_data;
+                code_acc[c] <= code_acc_data;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Results, sample edge of s + 4
+    // ------------------------------------------------------------------------
+
+    always_comb begin
+        upd_strobe = '0;
+        upd_strobe[slot_age3] = sample_strobe && live[3];
+    end
+
+    assign upd_carr_word = carr_sum;
+    assign upd_code_word = code_sum;
+
+    // Newest epoch and bit are read only while the decided count is above 0
+    always_ff @(posedge clk) begin
+        for (int c = 0; c < 8; c++) begin
+            if (upd_strobe[c]) begin
+                newest_epoch[c] <= result_epoch;
+                newest_bit[c]   <= result_bit;
+            end
+        end
+    end
+
+    logic [9:0] decided_next;
+
+    assign decided_next = (decided_count[slot_age3] == DECIDED_LIMIT) ? DECIDED_LIMIT : decided_count[slot_age3] + 10'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            decided_count <= '0;
+        end else begin
+            for (int c = 0; c < 8; c++) begin
+                if (ch_restart[c]) begin
+                    decided_count[c] <= '0;
+                end else if (upd_strobe[c]) begin
+                    decided_count[c] <= decided_next;
+                end
+            end
+        end
+    end
+
+endmodule
