@@ -153,7 +153,7 @@ module doppler_engine #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= '0;
-        end else if (feeding && !stall && bin_end) begin
+        end else if (feeding && bin_end) begin
             if (bin == 3'd7) begin
                 phase <= 6'd0 - {base[3:0], 2'b00};
             end else begin
@@ -371,14 +371,11 @@ module doppler_engine #(
     // last coherent write, over 13 bits to cover a whole segment.
 
     logic        done;
-    logic        first_wait;
     logic [12:0] elapsed;
     logic [12:0] longest;
 
     assign done = busy && !feeding && feed_valid == 2'b00 && product_valid == 2'b00
                   && rot_valid == 2'b00 && coh_write != 2'b00;
-
-    assign first_wait = !primed && !pair && slot == 2'd0 && stall;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -389,7 +386,7 @@ module doppler_engine #(
             if (start) begin
                 busy    <= 1'b1;
                 elapsed <= '0;
-            end else if (busy && !first_wait) begin
+            end else if (busy) begin
                 elapsed <= elapsed + 13'd1;
             end
             if (done) begin
