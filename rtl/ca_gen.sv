@@ -132,21 +132,26 @@ module ca_gen (
         if (!rst_n) begin
             g1         <= 10'd1;
             g2         <= G2_START_PRN1;
-            index      <= '0;
             steps_left <= '0;
         end else if (jump) begin
             g1         <= 10'd1;
             g2         <= g2_start;
-            index      <= jump_index;
             steps_left <= 3'd5;
         end else if (busy) begin
             g1         <= jump_step(g1, index[9:8], G1_POLY, G1_FOURTH);
             g2         <= jump_step(g2, index[9:8], G2_POLY, G2_FOURTH);
-            index      <= {index[7:0], 2'b00};
             steps_left <= steps_left - 3'd1;
         end else if (step) begin
             g1         <= times_x(g1, G1_POLY);
             g2         <= times_x(g2, G2_POLY);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (jump) begin
+            index <= jump_index;
+        end else if (busy) begin
+            index <= {index[7:0], 2'b00};
         end
     end
 

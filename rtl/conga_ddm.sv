@@ -391,8 +391,7 @@ module conga_ddm #(
     logic [3:0][2:0]   rep_carrier;
 
     logic [3:0]        hold_valid;
-    logic [3:0][15:0]  hold_i;
-    logic [3:0][15:0]  hold_q;
+    logic [3:0][14:0]  hold_sum;
     logic [3:0]        hold_shift;
 
     for (genvar r = 0; r < 4; r++) begin : g_rep
@@ -423,8 +422,7 @@ module conga_ddm #(
         );
 
         corr_row #(
-            .NUM_TAPS (NUM_TAPS),
-            .ROW      (r)
+            .NUM_TAPS (NUM_TAPS)
         ) u_row (
             .clk           (clk_core),
             .rst_n         (core_rst_n),
@@ -438,8 +436,7 @@ module conga_ddm #(
             .rep_value     (rep_chip[r]),
             .rep_carrier   (rep_carrier[r]),
             .hold_valid    (hold_valid[r]),
-            .hold_i        (hold_i[r]),
-            .hold_q        (hold_q[r]),
+            .hold_sum      (hold_sum[r]),
             .hold_shift    (hold_shift[r])
         );
     end
@@ -471,8 +468,7 @@ module conga_ddm #(
         .cur_seg_index  (cur_seg_index),
         .sample_strobe  (sample_strobe),
         .hold_valid     (hold_valid),
-        .hold_i         (hold_i),
-        .hold_q         (hold_q),
+        .hold_sum       (hold_sum),
         .hold_shift     (hold_shift),
         .rd_en          (eng_seg_rd_en),
         .rd_addr        (eng_seg_rd_addr),
