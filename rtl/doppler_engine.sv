@@ -85,10 +85,11 @@ module doppler_engine #(
     // Update order
     // ------------------------------------------------------------------------
 
-    // A tap takes 16 periods of three cycles: rows 0 and 1 of a bin, then
-    // rows 2 and 3, with the third cycle idle. The words of the next tap are
-    // read during bin 7, each in the cycle that feeds its row's last use, and
-    // a prologue pass of bin 7 alone loads tap 0.
+    // A tap takes 16 periods of three cycles, each feeding two rows of a bin
+    // and leaving the third cycle idle. The words of the next tap are read
+    // during bin 7, each in the cycle that feeds its row's last use, and a
+    // prologue pass of bin 7 alone loads tap 0. Slot and pair end every
+    // segment at zero, so only bin and tap are set at the start.
 
     logic       feeding;
     logic       primed;
@@ -110,7 +111,7 @@ module doppler_engine #(
     assign seg_rd_en   = feeding && bin == 3'd7 && slot != 2'd2 && !(primed && tap == LAST_TAP);
     assign seg_rd_addr = {half, row, tap + 5'(primed)};
 
-    // The writer has the port: a refused read holds the whole order
+    // A read refused by the writer holds the whole order for a cycle
     assign stall = seg_rd_en && !seg_rd_grant;
     assign feed  = feeding && primed && slot != 2'd2 && !stall;
 
@@ -125,8 +126,6 @@ module doppler_engine #(
         end else if (start) begin
             feeding <= 1'b1;
             primed  <= 1'b0;
-            slot    <= '0;
-            pair    <= 1'b0;
             bin     <= 3'd7;
             tap     <= '0;
         end else if (feeding && !stall) begin

@@ -166,6 +166,7 @@ module power_stage #(
 
         assign bank_busy[b] = hand_here || (square_valid && square_row == 2'(b)) || write_here;
 
+        // A first look is written without a read
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 ddm_en[b]    <= 1'b0;
@@ -176,7 +177,6 @@ module power_stage #(
             end
         end
 
-        // First look of a page: written without a read
         always_ff @(posedge clk) begin
             if (hand_here) begin
                 ddm_addr[b] <= {page_active, hand_tap, hand_bin};
