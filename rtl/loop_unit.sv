@@ -54,13 +54,13 @@ module loop_unit (
     // ------------------------------------------------------------------------
 
     // A dump waiting in the slot's channel in frame cycle 2 of sample s is
-    // served at s. The service then moves one stage per sample: discriminators
-    // and the bit-buffer read at s + 2, filters and the row write at s + 3,
-    // results in effect from the sample edge of s + 4. A restart of the
-    // channel in between cancels the results but not the row or the prompt.
+    // served at s. The service then moves one stage per sample: row
+    // read-modify-write at s and s + 1, discriminators at s + 2, filters at
+    // s + 3, results in effect from the sample edge of s + 4. A start of the
+    // channel in between cancels all but the prompt status.
     logic [2:0] slot_age2;
     logic [2:0] slot_age3;
-    logic [3:0] served;
+    logic [2:0] served;
     logic [3:1] live;
 
     assign slot_age2 = cur_slot - 3'd2;
@@ -78,12 +78,66 @@ module loop_unit (
             served <= '0;
             live   <= '0;
         end else if (sample_strobe) begin
-            served[3:1] <= served[2:0];
+            served[2:1] <= served[1:0];
             live[1]     <= served[0] && !ch_restart[cur_slot];
             live[2]     <= live[1] && !ch_restart[cur_slot - 3'd1];
             live[3]     <= live[2] && !ch_restart[slot_age2];
         end else if (frame_cycle == 3'd2) begin
             served[0] <= dump_valid[cur_slot];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Bit-buffer read-modify-write
+    // ------------------------------------------------------------------------
+
+    // The epoch and bit are taken with the dump, since a stop clears the
+    // channel's epoch count. Read in frame cycle 3 of s, capture with the bit
+    // merged in at the next edge, write in frame cycle 0 of s + 1.
+    logic [7:0] prompt_signs;
+    logic [9:0] row_epoch;
+    logic       row_bit;
+    logic       row_read;
+    logic [7:0] row;
+
+    for (genvar c = 0; c < 8; c++) begin : g_sign
+        assign prompt_signs[c] = dump_sums[c][IP][18];
+    end
+
+    always_ff @(posedge clk) begin
+        if (frame_cycle == 3'd2) begin
+            row_epoch <= dump_epoch[cur_slot];
+            row_bit   <= prompt_signs[cur_slot];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_read <= 1'b0;
+        end else begin
+            row_read <= served[0] && (frame_cycle == 3'd3);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (row_read) begin
+            for (int b = 0; b < 8; b++) begin
+                row[b] <= (cur_slot == 3'(b)) ? row_bit : bb_rdata[b];
+            end
+        end
+    end
+
+    assign bb_en    = (served[0] && (frame_cycle == 3'd3)) || (live[1] && (frame_cycle == 3'd0));
+    assign bb_write = live[1] && (frame_cycle == 3'd0);
+    assign bb_addr  = row_epoch;
+    assign bb_wdata = row;
+
+    // Epoch and bit on their way to the sample edge of s + 4
+    logic [3:1][10:0] result;
+
+    always_ff @(posedge clk) begin
+        if (sample_strobe) begin
+            result <= {result[2:1], row_epoch, row_bit};
         end
     end
 
@@ -111,8 +165,6 @@ module loop_unit (
     logic [19:0] late_sum;
     logic [18:0] late_q_part;
     logic [19:0] carr_error;
-    logic [9:0]  row_epoch;
-    logic        row_bit;
 
     always_ff @(posedge clk) begin
         case (frame_cycle)
@@ -122,8 +174,6 @@ module loop_unit (
                 late_sum     <= {1'b0, late_i_abs};
                 late_q_part  <= late_q_abs;
                 carr_error   <= carr_error_next;
-                row_epoch    <= dump_epoch[slot_age2];
-                row_bit      <= dump[IP][18];
             end
             3'd1: begin
                 code_error <= code_error + {2'b00, early_q_part};
@@ -149,36 +199,6 @@ module loop_unit (
     end
 
     // ------------------------------------------------------------------------
-    // Bit-buffer read-modify-write
-    // ------------------------------------------------------------------------
-
-    // Read in frame cycle 3 of s + 2, write in frame cycle 0 of s + 3. The
-    // read word is captured at the next edge with the bit merged in.
-    logic       row_read;
-    logic [7:0] row;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            row_read <= 1'b0;
-        end else begin
-            row_read <= served[2] && (frame_cycle == 3'd3);
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (row_read) begin
-            for (int b = 0; b < 8; b++) begin
-                row[b] <= (slot_age2 == 3'(b)) ? row_bit : bb_rdata[b];
-            end
-        end
-    end
-
-    assign bb_en    = (served[2] && (frame_cycle == 3'd3)) || (served[3] && (frame_cycle == 3'd0));
-    assign bb_write = served[3] && (frame_cycle == 3'd0);
-    assign bb_addr  = row_epoch;
-    assign bb_wdata = row;
-
-    // ------------------------------------------------------------------------
     // Loop filters, service sample + 3
     // ------------------------------------------------------------------------
 
@@ -194,8 +214,6 @@ module loop_unit (
     logic [4:0]       code_shift;
     logic [31:0]      carr_shifted;
     logic [31:0]      code_shifted;
-    logic [9:0]       result_epoch;
-    logic             result_bit;
 
     // One shifter per loop: the integral term in frame cycle 0, the
     // proportional term in cycle 1.
@@ -215,8 +233,6 @@ module loop_unit (
                 code_sum     <= code_shifted;
                 carr_part    <= carr_error;
                 code_part    <= code_error;
-                result_epoch <= row_epoch;
-                result_bit   <= row_bit;
             end
             3'd1: begin
                 carr_sum  <= carr_acc[slot_age3] + carr_sum;
@@ -280,8 +296,8 @@ module loop_unit (
     always_ff @(posedge clk) begin
         for (int c = 0; c < 8; c++) begin
             if (upd_strobe[c]) begin
-                newest_epoch[c] <= result_epoch;
-                newest_bit[c]   <= result_bit;
+                newest_epoch[c] <= result[3][10:1];
+                newest_bit[c]   <= result[3][0];
             end
         end
     end

@@ -53,7 +53,7 @@ module track_channel (
     assign boundary = nxt_zero || (nxt_ms_first && pending);
     assign change   = sample_strobe && boundary;
     assign start    = change && enable;
-    assign restart  = change && (enable || running);
+    assign restart  = start;
 
     // ------------------------------------------------------------------------
     // Clock gate
