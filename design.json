@@ -42,7 +42,18 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload +case=workload"]
+    "plusargs": ["+test=workload +case=workload",
+                 "+test=case +case=fullscale",
+                 "+test=case +case=four_epochs",
+                 "+test=case +case=offset_change",
+                 "+test=case +case=closed_loop",
+                 "+test=case +case=short_delay",
+                 "+test=reset_core +case=closed_loop",
+                 "+test=reset_pl +case=fullscale",
+                 "+test=reset_ring +case=short_delay",
+                 "+test=ring",
+                 "+test=resets_min +case=four_epochs +seed=3 +verilator+rand+reset+2",
+                 "+test=front_end"]
   },
   "spec": "doc/spec.rst",
   "model": "model/conga_ddm_model.py",
