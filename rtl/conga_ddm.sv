@@ -143,7 +143,6 @@ module conga_ddm #(
     logic        cur_seg_last;
     logic [2:0]  cur_slot;
     logic [31:0] cur_ms;
-    logic        cur_ms_first;
     logic        nxt_zero;
     logic        nxt_ms_first;
     logic        nxt_page_first;
@@ -236,7 +235,6 @@ module conga_ddm #(
         .cur_seg_last       (cur_seg_last),
         .cur_slot           (cur_slot),
         .cur_ms             (cur_ms),
-        .cur_ms_first       (cur_ms_first),
         .nxt_zero           (nxt_zero),
         .nxt_ms_first       (nxt_ms_first),
         .nxt_page_first     (nxt_page_first),
@@ -400,6 +398,7 @@ module conga_ddm #(
         ) u_replica (
             .clk           (clk_core),
             .rst_n         (core_rst_n),
+            .scan_en       (scan_en),
             .sample_strobe (sample_strobe),
             .frame_cycle   (frame_cycle),
             .nxt_zero      (nxt_zero),

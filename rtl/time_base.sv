@@ -15,7 +15,6 @@ module time_base (
     output logic        cur_seg_last,
     output logic [2:0]  cur_slot,
     output logic [31:0] cur_ms,
-    output logic        cur_ms_first,
     output logic        nxt_zero,
     output logic        nxt_ms_first,
     output logic        nxt_page_first,
@@ -75,7 +74,6 @@ module time_base (
             cur_seg_last   <= 1'b0;
             cur_slot       <= '0;
             cur_ms         <= '0;
-            cur_ms_first   <= 1'b0;
             nxt_zero       <= 1'b1;
             nxt_ms_first   <= 1'b1;
         end else if (sample_strobe) begin
@@ -83,7 +81,6 @@ module time_base (
             cur_seg_index  <= next_seg_index;
             cur_seg_last   <= next_seg_last;
             cur_slot       <= nxt_zero ? 3'd0 : cur_slot + 3'd1;
-            cur_ms_first   <= nxt_ms_first;
             nxt_zero       <= 1'b0;
             nxt_ms_first   <= next_ms_last;
             if (nxt_ms_first && !nxt_zero) begin
