@@ -51,18 +51,18 @@ module ca_gen (
         end
     endfunction
 
-    // Two index bits a cycle, most significant first: r <- r^4 * x^(2h+l)
-    function automatic logic [9:0] jump_step(input logic [9:0] value, input logic [1:0] bits,
-                                             input logic [9:0] poly, input logic [9:0][9:0] matrix);
+    // Multiplies by x^(2 twice + once)
+    function automatic logic [9:0] advance(input logic [9:0] value, input logic twice,
+                                           input logic once, input logic [9:0] poly);
         logic [9:0] power;
-        power = fourth_power(value, matrix);
-        if (bits[1]) begin
+        power = value;
+        if (twice) begin
             power = times_x(times_x(power, poly), poly);
         end
-        if (bits[0]) begin
+        if (once) begin
             power = times_x(power, poly);
         end
-        jump_step = power;
+        advance = power;
     endfunction
 
     localparam logic [9:0][9:0] G1_FOURTH = fourth_power_matrix(G1_POLY);
@@ -121,12 +121,23 @@ module ca_gen (
     // Registers
     // ------------------------------------------------------------------------
 
-    // A start element comes back after ten squarings (a^1024 = a in
-    // GF(2^10)), so loading it before the steps multiplies it into x^index.
+    // A jump takes two index bits a cycle, most significant first, as
+    // r <- r^4 * x^(2h+l); a step is r <- r * x. A start element comes back
+    // after ten squarings (a^1024 = a in GF(2^10)), so loading it before the
+    // jump multiplies it into x^index.
     logic [9:0] g1;
     logic [9:0] g2;
     logic [9:0] index;
     logic [2:0] steps_left;
+    logic [9:0] g1_base;
+    logic [9:0] g2_base;
+    logic       twice;
+    logic       once;
+
+    assign g1_base = busy ? fourth_power(g1, G1_FOURTH) : g1;
+    assign g2_base = busy ? fourth_power(g2, G2_FOURTH) : g2;
+    assign twice   = busy && index[9];
+    assign once    = busy ? index[8] : step;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -137,22 +148,17 @@ module ca_gen (
             g1         <= 10'd1;
             g2         <= g2_start;
             steps_left <= 3'd5;
-        end else if (busy) begin
-            g1         <= jump_step(g1, index[9:8], G1_POLY, G1_FOURTH);
-            g2         <= jump_step(g2, index[9:8], G2_POLY, G2_FOURTH);
-            steps_left <= steps_left - 3'd1;
-        end else if (step) begin
-            g1         <= times_x(g1, G1_POLY);
-            g2         <= times_x(g2, G2_POLY);
+        end else begin
+            g1         <= advance(g1_base, twice, once, G1_POLY);
+            g2         <= advance(g2_base, twice, once, G2_POLY);
+            if (busy) begin
+                steps_left <= steps_left - 3'd1;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (jump) begin
-            index <= jump_index;
-        end else if (busy) begin
-            index <= {index[7:0], 2'b00};
-        end
+        index <= jump ? jump_index : {index[7:0], 2'b00};
     end
 
     assign busy = (steps_left != 3'd0);

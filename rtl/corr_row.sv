@@ -40,22 +40,29 @@ module corr_row #(
     logic       running_d1;
     logic       running_d2;
 
-    always_ff @(posedge clk) begin
-        if (sample_strobe) begin
-            nad_i_d1 <= nad_i;
-            nad_q_d1 <= nad_q;
-            nad_i_d2 <= nad_i_d1;
-            nad_q_d2 <= nad_q_d1;
-        end
+    logic sample_clk;
+
+    clock_gate u_sample_gate (
+        .clk     (clk),
+        .enable  (sample_strobe),
+        .scan_en (scan_en),
+        .gclk    (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+        nad_i_d1 <= nad_i;
+        nad_q_d1 <= nad_q;
+        nad_i_d2 <= nad_i_d1;
+        nad_q_d2 <= nad_q_d1;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             seg_last_d1 <= 1'b0;
             seg_last_d2 <= 1'b0;
             running_d1  <= 1'b0;
             running_d2  <= 1'b0;
-        end else if (sample_strobe) begin
+        end else begin
             seg_last_d1 <= cur_seg_last;
             seg_last_d2 <= seg_last_d1;
             running_d1  <= !nxt_zero;

@@ -7,6 +7,7 @@ module replica_gen #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
     input  logic             sample_strobe,
     input  logic [2:0]       frame_cycle,
     input  logic             nxt_zero,
@@ -33,22 +34,65 @@ module replica_gen #(
     // together with the code in cycle 3.
     localparam bit LATE_SLOT = (REPLICA >= 2);
 
+    // Registers that change once a sample run on a clock gated by the strobe
+    logic sample_clk;
+
+    clock_gate u_sample_gate (
+        .clk     (clk),
+        .enable  (sample_strobe),
+        .scan_en (scan_en),
+        .gclk    (sample_clk)
+    );
+
     // ------------------------------------------------------------------------
-    // Settings of the previous sample
+    // Followed channel
     // ------------------------------------------------------------------------
 
+    logic [9:0]  follow_m;
+    logic [9:0]  follow_i;
+    logic [15:0] follow_frac;
+    logic [4:0]  follow_prn;
+    logic        follow_jump;
+    logic [9:0]  follow_newest;
+    logic        follow_bit;
+    logic [9:0]  follow_count;
+
+    always_comb begin
+        {follow_m, follow_i, follow_frac, follow_prn, follow_jump,
+         follow_newest, follow_bit, follow_count} = '0;
+        for (int c = 0; c < 8; c++) begin
+            if (sel == 3'(c)) begin
+                {follow_m, follow_i, follow_frac, follow_prn, follow_jump,
+                 follow_newest, follow_bit, follow_count} =
+                    {follow_m, follow_i, follow_frac, follow_prn, follow_jump,
+                     follow_newest, follow_bit, follow_count}
+                    | {ch_m[c], ch_i[c], ch_f[c][31:16], ch_prn[c], ch_jump[c],
+                       newest_epoch[c], newest_bit[c], decided_count[c]};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Abnormal steps
+    // ------------------------------------------------------------------------
+
+    // A new channel, a new offset or a start or stop of the channel moves
+    // the replica phase by other than its normal step.
     logic [2:0]  prev_sel;
     logic [31:0] prev_delay;
+    logic        abnormal;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             prev_sel   <= '0;
             prev_delay <= '0;
-        end else if (sample_strobe) begin
+        end else begin
             prev_sel   <= sel;
             prev_delay <= delay;
         end
     end
+
+    assign abnormal = follow_jump || (sel != prev_sel) || (delay != prev_delay);
 
     // ------------------------------------------------------------------------
     // Replica code phase
@@ -69,80 +113,60 @@ module replica_gen #(
     logic [9:0]  epoch_diff;
 
     always_ff @(posedge clk) begin
-        chip_diff   <= {1'b0, ch_i[sel]} - {1'b0, offset_chip};
-        frac_borrow <= ch_f[sel][31:16] < offset_frac;
-        epoch_diff  <= ch_m[sel] - {4'd0, offset_epoch};
+        chip_diff   <= {1'b0, follow_i} - {1'b0, offset_chip};
+        frac_borrow <= follow_frac < offset_frac;
+        epoch_diff  <= follow_m - {4'd0, offset_epoch};
     end
 
     // Chips wrap at 1023: a negative difference d becomes d + 1023, which is
     // d - 1 in ten bits, and borrows one epoch.
-    logic [9:0]  diff_less1;
-    logic [9:0]  diff_less2;
+    logic [10:0] chip_less;
     logic        chip_wrap;
-    logic [9:0]  chip_next;
-    logic [9:0]  epoch_next;
+    logic [9:0]  rep_chip;
+    logic [9:0]  rep_epoch;
 
-    assign diff_less1 = chip_diff[9:0] - 10'd1;
-    assign diff_less2 = chip_diff[9:0] - 10'd2;
-    assign chip_wrap  = chip_diff[10] || (frac_borrow && (chip_diff == 11'd0));
-
-    always_comb begin
-        case ({frac_borrow, chip_wrap})
-            2'b00:   chip_next = chip_diff[9:0];
-            2'b11:   chip_next = diff_less2;
-            default: chip_next = diff_less1;
-        endcase
-    end
-
-    assign epoch_next = epoch_diff - {9'd0, chip_wrap};
-
-    logic [9:0] rep_chip;
-    logic [9:0] rep_epoch;
+    assign chip_less = chip_diff - {10'd0, frac_borrow};
+    assign chip_wrap = chip_less[10];
 
     always_ff @(posedge clk) begin
-        rep_chip  <= chip_next;
-        rep_epoch <= epoch_next;
+        rep_chip  <= chip_less[9:0] - {9'd0, chip_wrap};
+        rep_epoch <= epoch_diff - {9'd0, chip_wrap};
     end
 
     // ------------------------------------------------------------------------
     // Code generator
     // ------------------------------------------------------------------------
 
-    // The generator jumps in frame cycle 2 and steps in cycle 3, so the chip
-    // of sample s is ready in cycle 3 of the next frame either way. It follows
-    // the phase by comparison, so a repeated jump flag never restarts it.
+    // The generator jumps in frame cycle 2 at an abnormal step and steps in
+    // cycle 3 when the chip has moved on, so the chip of sample s is ready in
+    // cycle 3 of the next frame either way. A repeated jump flag at the same
+    // phase does not restart it.
     logic [9:0] gen_chip;
-    logic [9:0] gen_next;
     logic [4:0] gen_prn;
-    logic       at_chip;
-    logic       at_next;
     logic       gen_jump;
     logic       gen_step;
     logic       gen_chip_bit;
     logic       gen_busy;
     logic       code_chip;
 
-    assign at_chip  = (ch_prn[sel] == gen_prn) && (rep_chip == gen_chip);
-    assign at_next  = (ch_prn[sel] == gen_prn) && (rep_chip == gen_next);
-    assign gen_jump = (frame_cycle == 3'd2) && !at_chip && !at_next;
-    assign gen_step = (frame_cycle == 3'd3) && at_next;
+    assign gen_jump = (frame_cycle == 3'd2) && abnormal
+                      && ((rep_chip != gen_chip) || (follow_prn != gen_prn));
+    assign gen_step = (frame_cycle == 3'd3) && !abnormal && (rep_chip != gen_chip);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             gen_chip <= '0;
-            gen_next <= 10'd1;
             gen_prn  <= '0;
         end else if (gen_jump || gen_step) begin
             gen_chip <= rep_chip;
-            gen_next <= (rep_chip == 10'd1022) ? 10'd0 : rep_chip + 10'd1;
-            gen_prn  <= ch_prn[sel];
+            gen_prn  <= follow_prn;
         end
     end
 
     ca_gen u_ca_gen (
         .clk        (clk),
         .rst_n      (rst_n),
-        .prn        (ch_prn[sel]),
+        .prn        (follow_prn),
         .jump       (gen_jump),
         .jump_index (rep_chip),
         .step       (gen_step),
@@ -167,14 +191,11 @@ module replica_gen #(
     // Bit decision
     // ------------------------------------------------------------------------
 
-    // A bit is taken at an abnormal step of the phase and at each normal
-    // step from chip 1022 to chip 0. Sample 0 needs no take of its own: no
-    // channel has a decided bit yet, so its bit is the reset value 0.
-    logic       abnormal;
+    // A bit is taken at an abnormal step and at each normal step from chip
+    // 1022 to chip 0. Sample 0 needs no take of its own: no channel has a
+    // decided bit yet, so its bit is the reset value 0.
     logic       take_bit;
     logic [9:0] age;
-
-    assign abnormal = ch_jump[sel] || (sel != prev_sel) || (delay != prev_delay);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -185,7 +206,7 @@ module replica_gen #(
     end
 
     always_ff @(posedge clk) begin
-        age <= newest_epoch[sel] - rep_epoch;
+        age <= follow_newest - rep_epoch;
     end
 
     // Request for the next frame
@@ -195,19 +216,19 @@ module replica_gen #(
     logic [2:0] req_channel;
     logic       req_newest;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             req_take    <= 1'b0;
             req_read    <= 1'b0;
             req_row     <= '0;
             req_channel <= '0;
             req_newest  <= 1'b0;
-        end else if (sample_strobe) begin
+        end else begin
             req_take    <= take_bit;
-            req_read    <= take_bit && (age < decided_count[sel]);
+            req_read    <= take_bit && (age < follow_count);
             req_row     <= rep_epoch;
             req_channel <= sel;
-            req_newest  <= newest_bit[sel] && (decided_count[sel] != 10'd0);
+            req_newest  <= follow_bit && (follow_count != 10'd0);
         end
     end
 
@@ -260,35 +281,46 @@ module replica_gen #(
     // Specular carrier
     // ------------------------------------------------------------------------
 
-    // The phase is added in two halves to keep each adder at 16 bits: the
-    // low half in frame cycle 3, keeping its carry, and the high half at the
-    // sample edge. Both halves use the word of the same sample.
-    logic [15:0] carrier_low;
+    // The phase is added a byte a cycle in frame cycles 0 to 3, low byte
+    // first, and rotates so that the byte being added is always at the
+    // bottom. At the sample edge it holds the phase of the new sample.
+    logic        carrier_clk;
+    logic [31:0] carrier_phase;
     logic        carrier_carry;
-    logic [15:0] carrier_high;
-    logic [15:0] high_next;
+    logic [7:0]  word_byte;
+    logic        carry_in;
+    logic [7:0]  byte_sum;
+    logic        byte_carry;
     logic        unused_pad;
-    logic [2:0]  carrier_d1;
 
-    // The carry enters through a padding bit, so the high half is one adder
-    assign {high_next, unused_pad} = {carrier_high, carrier_carry} + {doppler[31:16], carrier_carry};
+    clock_gate u_carrier_gate (
+        .clk     (clk),
+        .enable  ((frame_cycle <= 3'd3) && !nxt_zero),
+        .scan_en (scan_en),
+        .gclk    (carrier_clk)
+    );
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            carrier_low   <= '0;
-            carrier_carry <= 1'b0;
-        end else if (frame_cycle == 3'd3) begin
-            {carrier_carry, carrier_low} <= carrier_low + doppler[15:0];
-        end
+    always_comb begin
+        case (frame_cycle[1:0])
+            2'd0:    word_byte = doppler[7:0];
+            2'd1:    word_byte = doppler[15:8];
+            2'd2:    word_byte = doppler[23:16];
+            default: word_byte = doppler[31:24];
+        endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The carry enters through a padding bit, so the byte sum is one adder
+    assign carry_in = carrier_carry && (frame_cycle != 3'd0);
+    assign {byte_carry, byte_sum, unused_pad} = {1'b0, carrier_phase[7:0], carry_in}
+                                               + {1'b0, word_byte, carry_in};
+
+    always_ff @(posedge carrier_clk or negedge rst_n) begin
         if (!rst_n) begin
-            carrier_high <= '0;
-            carrier_d1   <= '0;
-        end else if (sample_strobe) begin
-            carrier_high <= nxt_zero ? 16'd0 : high_next;
-            carrier_d1   <= carrier_high[15:13];
+            carrier_phase <= '0;
+            carrier_carry <= 1'b0;
+        end else begin
+            carrier_phase <= {byte_sum, carrier_phase[31:8]};
+            carrier_carry <= byte_carry;
         end
     end
 
@@ -296,12 +328,19 @@ module replica_gen #(
     // Row outputs, two samples behind
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic [2:0] carrier_d1;
+    logic [2:0] carrier_d2;
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
+            carrier_d1  <= '0;
+            carrier_d2  <= '0;
             rep_carrier <= '0;
             rep_value   <= 1'b0;
-        end else if (sample_strobe) begin
-            rep_carrier <= carrier_d1;
+        end else begin
+            carrier_d1  <= carrier_phase[31:29];
+            carrier_d2  <= carrier_d1;
+            rep_carrier <= carrier_d2;
             rep_value   <= value;
         end
     end
