@@ -50,7 +50,7 @@
                  "+test=case +case=short_delay",
                  "+test=reset_core +case=closed_loop",
                  "+test=reset_pl +case=fullscale",
-                 "+test=reset_ring +case=short_delay",
+                 "+test=reset_ring +case=short_delay +looks=3",
                  "+test=ring",
                  "+test=resets_min +case=four_epochs +seed=3 +verilator+rand+reset+2",
                  "+test=front_end"]

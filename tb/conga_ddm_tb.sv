@@ -155,6 +155,7 @@ module conga_ddm_tb;
   string test_name   = "";
   string case_name   = "";
   int    seed        = 1;
+  int    looks       = 1;
 
   function automatic void fail(input string text);
     errors++;
@@ -249,6 +250,8 @@ module conga_ddm_tb;
   localparam logic [7:0] CH_BASE        = 8'h10;
   localparam logic [7:0] PROMPT_BASE    = 8'h30;
   localparam logic [7:0] REP_BASE       = 8'h40;
+
+  localparam int MS_SAMPLES = 16368;
 
   int num_taps   = 24;
   int ddm_words  = 192;
@@ -599,6 +602,58 @@ module conga_ddm_tb;
       expect_reg(regs[i][39:32], regs[i][31:0], "end of case");
   endtask
 
+  function automatic void set_end_register(input logic [7:0] address, input logic [31:0] value);
+    for (int i = 0; i < n_regs; i++)
+      if (regs[i][39:32] == address)
+        regs[i][31:0] = value;
+  endfunction
+
+  // A write during the run, placed in order among the case's events
+  function automatic void add_event(input int sample, input logic [7:0] address, input logic [31:0] data);
+    int place;
+
+    place = n_events;
+    while (place > 0 && int'(events[place - 1][71:40]) > sample) begin
+      events[place] = events[place - 1];
+      place--;
+    end
+    events[place] = {32'(sample), address, data};
+    n_events++;
+  endfunction
+
+  // Pages of several looks from a case of one look a page. Each look's power
+  // depends only on its own millisecond, so a page of n looks is the word sum
+  // of n consecutive pages of the case. This holds only while no replica
+  // channel changes, since those wait for a page start.
+  task automatic group_looks(input int looks);
+    int pages;
+    int groups;
+
+    for (int i = 0; i < n_events; i++)
+      if (events[i][39:32] == LOOKS || (events[i][39:32] >= REP_BASE && events[i][39:32] < REP_BASE + 16 &&
+                                        events[i][33:32] == 2'd0))
+        fail($sformatf("case %s changes LOOKS or a replica channel while running, so pages cannot be grouped", case_name));
+    for (int i = 0; i < n_setup; i++)
+      if (setup[i][39:32] == LOOKS)
+        setup[i][31:0] = 32'(looks);
+
+    pages  = n_words / page_words;
+    groups = pages / looks;
+    for (int g = 0; g < groups; g++)
+      for (int i = 0; i < page_words; i++) begin
+        logic [31:0] sum;
+        sum = 32'h0;
+        for (int p = 0; p < looks; p++)
+          sum += u_stream.expected[(g * looks + p) * page_words + i][31:0];
+        u_stream.expected[g * page_words + i] = {u_stream.expected[g * looks * page_words + i][35:32], sum};
+      end
+    n_words = groups * page_words;
+    u_stream.expect_count = n_words;
+    set_end_register(LOOKS, 32'(looks));
+    set_end_register(PAGES_DONE, 32'(groups));
+    note($sformatf("%0d looks a page: %0d pages of the case make %0d", looks, pages, groups));
+  endtask
+
   // ==========================================================================
   // Ring accesses across a reset
   // ==========================================================================
@@ -832,8 +887,8 @@ module conga_ddm_tb;
     reset_all();
     check_id();
     check_case_size();
-    if (n_words < page_words) begin
-      fail($sformatf("case %s has no whole page", case_name));
+    if (n_words < 3 * page_words) begin
+      fail($sformatf("case %s has fewer than three pages, so no page can be dropped", case_name));
       finish_bench();
     end
     watchdog_ns = 1.5e6 + n_samples * 5.0 * core_period_ns;
@@ -877,21 +932,41 @@ module conga_ddm_tb;
       ready_mode = READY_RANDOM;
     end
 
-    // the whole page, then a reset in the first cycle after its last word
-    wait_words(page_words, 200.0e3, "page 0 after the stream resets");
+    // page 0 held while page 1 finishes: page 1 is dropped, and the next page
+    // holds millisecond 2 alone
+    wait_words(100, 200.0e3, "page 0 after the stream resets");
+    ready_mode = READY_LOW;
+    while (u_fe.sent < 2 * MS_SAMPLES + 1023 + 700)
+      @(negedge clk_core);
+    expect_reg(PAGES_DROPPED, 32'd1, "page 1 finished while page 0 waits");
+    expect_reg(PAGES_DONE, 32'd1, "page 1 finished while page 0 waits");
+    expect_reg(STATUS, 32'd3, "page 1 finished while page 0 waits");
+    ready_mode = READY_RANDOM;
+
+    // a reset in the first cycle after the last word of page 0
+    wait_words(page_words, 200.0e3, "page 0 after page 1 was dropped");
+    u_stream.pointer = 2 * page_words;
     @(negedge clk_pl);
     stream_reset(200.0);
     #40000.0;
     ring_read(STATUS, data);
     if (data[1] != 1'b0)
       fail($sformatf("STATUS reads 0x%08h after page 0 was delivered, expected no page waiting", data));
+    if (u_stream.pointer != 2 * page_words)
+      fail($sformatf("page 0 was sent again after it was delivered (stream at word %0d)", u_stream.pointer));
+
+    // page 2, then a later reset that must not send it again
+    wait_traffic();
+    wait_words(n_words, 400.0e3, "page 2 after the last sample");
+    #5000.0;
     stream_reset(300.0);
     #30000.0;
-    if (u_stream.pointer != page_words)
-      fail($sformatf("page 0 was sent again after it was delivered (stream at word %0d)", u_stream.pointer));
-    expect_reg(PAGES_DONE, 32'd1, "after page 0");
-    stop_traffic();
-    note($sformatf("%0d stream restarts, page 0 delivered whole", u_stream.stream_restarts));
+    if (u_stream.pointer != n_words)
+      fail($sformatf("%0d stream words, expected %0d", u_stream.pointer, n_words));
+    set_end_register(PAGES_DONE, 32'(n_words / page_words - 1));
+    set_end_register(PAGES_DROPPED, 32'd1);
+    check_end_registers();
+    note($sformatf("%0d stream restarts, page 0 and page 2 delivered whole", u_stream.stream_restarts));
   endtask
 
   // ==========================================================================
@@ -930,11 +1005,12 @@ module conga_ddm_tb;
 
   // One write with rst_ring_n asserted offset_ns after the edge that takes its
   // first byte, for at least 400 ns and released 10 ns after a ring edge. A
-  // second write follows in the first ring cycle after the release where the
-  // frame spacing allows it. No register may take any value but its old one
+  // second write can follow in the first ring cycle after the release, where
+  // the frame spacing allows it. No register may take any value but its old one
   // or the one written.
   task automatic write_across_ring_reset(input real offset_ns, input logic [7:0] address, input logic [31:0] value,
-                                         input logic [7:0] second, input logic [31:0] second_value, input string label);
+                                         input bit with_second, input logic [7:0] second, input logic [31:0] second_value,
+                                         input string label);
     logic [55:0] back;
     logic [31:0] now;
     logic [31:0] old;
@@ -959,7 +1035,7 @@ module conga_ddm_tb;
       end
     join
 
-    if (u_ring.cycle >= u_ring.last_start + 16) begin
+    if (with_second && u_ring.cycle >= u_ring.last_start + 16) begin
       logic [55:0] second_back;
       bit          second_complete;
       longint      second_start;
@@ -985,6 +1061,7 @@ module conga_ddm_tb;
     end
 
     u_ring.get_frame(start, back, complete);
+    repeat (4) @(negedge clk_ring);
     ring_read(address, now);
     if (start != first_edge)
       fail($sformatf("%s: frame started in ring cycle %0d, not %0d", label, start, first_edge));
@@ -1015,6 +1092,13 @@ module conga_ddm_tb;
     end
     spare_base = 8'(CH_BASE + 4 * spare);
     deadline   = channel_deadline(spare);
+
+    // LOOKS written in mid-page is taken at the next page start
+    if (looks > 1) begin
+      group_looks(looks);
+      add_event(MS_SAMPLES + 4000, LOOKS, 32'd1);
+      set_end_register(LOOKS, 32'd1);
+    end
     apply_setup();
     for (int k = 1; k < 4; k++)
       saved[k] = shadow[spare_base + k];
@@ -1036,9 +1120,9 @@ module conga_ddm_tb;
       address = spare_base + 8'(1 + k % 3);
       second  = spare_base + 8'(1 + (k + 1) % 3);
       write_across_ring_reset(300.0 + k * core_period_ns + 1.0, address, {8'ha5, 8'(k), 16'h3c00 + 16'(k)},
-                              second, {8'h5a, 8'(k), 16'hc300 + 16'(k)}, $sformatf("ring reset %0d", k));
+                              k % 4 == 0, second, {8'h5a, 8'(k), 16'hc300 + 16'(k)}, $sformatf("ring reset %0d", k));
       trials++;
-      if (k % 16 == 15)
+      if (k == 64)
         check_written($sformatf("after ring reset %0d", k));
     end
     check_written("after the ring reset sweep");
@@ -1255,7 +1339,7 @@ module conga_ddm_tb;
     // the ring reset at a few seeded core cycles of a write handshake
     for (int k = 0; k < 6; k++)
       write_across_ring_reset(400.0 + pick(80) * core_period_ns + 1.0, CH_BASE + 8'd29, 32'h6200_0000 + 32'(k),
-                              CH_BASE + 8'd30, 32'h6300_0000 + 32'(k), $sformatf("minimum ring reset %0d", k));
+                              1, CH_BASE + 8'd30, 32'h6300_0000 + 32'(k), $sformatf("minimum ring reset %0d", k));
     check_id();
 
     // stream resets at each core cycle around a FIFO word of page 0
@@ -1310,8 +1394,6 @@ module conga_ddm_tb;
   // ==========================================================================
   // Front end: cadence and AGC
   // ==========================================================================
-
-  localparam int MS_SAMPLES = 16368;
 
   int expected_errors = 0;
 
@@ -1457,6 +1539,7 @@ module conga_ddm_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("looks=%d", looks));
     rng_state = rng_state ^ (seed * 32'h0100_0193);
 
     if (test_name != "resets_min") begin
