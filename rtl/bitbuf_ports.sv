@@ -18,30 +18,18 @@ module bitbuf_ports (
     output logic [9:0]      p1_addr
 );
 
-    // Replicas 0 and 1 own frame cycle 1, replicas 2 and 3 cycle 2, and the
-    // loop unit has port 0 in every other cycle.
+    // Replicas 0 and 1 own frame cycle 1 and replicas 2 and 3 cycle 2. The
+    // loop unit drives port 0 only in cycles 0 and 3, so its requests pass
+    // unchanged.
     logic early_slot;
     logic late_slot;
 
     assign early_slot = (frame_cycle == 3'd1);
     assign late_slot  = (frame_cycle == 3'd2);
 
-    always_comb begin
-        if (early_slot) begin
-            p0_en    = rep_en[0];
-            p0_write = 1'b0;
-            p0_addr  = rep_addr[0];
-        end else if (late_slot) begin
-            p0_en    = rep_en[2];
-            p0_write = 1'b0;
-            p0_addr  = rep_addr[2];
-        end else begin
-            p0_en    = loop_en;
-            p0_write = loop_write;
-            p0_addr  = loop_addr;
-        end
-    end
-
+    assign p0_en    = loop_en || (early_slot && rep_en[0]) || (late_slot && rep_en[2]);
+    assign p0_write = loop_write;
+    assign p0_addr  = early_slot ? rep_addr[0] : (late_slot ? rep_addr[2] : loop_addr);
     assign p0_wdata = loop_wdata;
     assign p1_en    = (early_slot && rep_en[1]) || (late_slot && rep_en[3]);
     assign p1_addr  = late_slot ? rep_addr[3] : rep_addr[1];

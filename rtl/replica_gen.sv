@@ -139,27 +139,22 @@ module replica_gen #(
 
     // The generator jumps in frame cycle 2 at an abnormal step and steps in
     // cycle 3 when the chip has moved on, so the chip of sample s is ready in
-    // cycle 3 of the next frame either way. A repeated jump flag at the same
-    // phase does not restart it.
+    // cycle 3 of the next frame either way.
     logic [9:0] gen_chip;
-    logic [4:0] gen_prn;
     logic       gen_jump;
     logic       gen_step;
     logic       gen_chip_bit;
     logic       gen_busy;
     logic       code_chip;
 
-    assign gen_jump = (frame_cycle == 3'd2) && abnormal
-                      && ((rep_chip != gen_chip) || (follow_prn != gen_prn));
+    assign gen_jump = (frame_cycle == 3'd2) && abnormal;
     assign gen_step = (frame_cycle == 3'd3) && !abnormal && (rep_chip != gen_chip);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             gen_chip <= '0;
-            gen_prn  <= '0;
         end else if (gen_jump || gen_step) begin
             gen_chip <= rep_chip;
-            gen_prn  <= follow_prn;
         end
     end
 
@@ -283,7 +278,8 @@ module replica_gen #(
 
     // The phase is added a byte a cycle in frame cycles 0 to 3, low byte
     // first, and rotates so that the byte being added is always at the
-    // bottom. At the sample edge it holds the phase of the new sample.
+    // bottom. At the sample edge it holds the phase of the new sample. The
+    // time base holds frame cycle 4 until sample 0, so the phase is 0 there.
     logic        carrier_clk;
     logic [31:0] carrier_phase;
     logic        carrier_carry;
@@ -295,7 +291,7 @@ module replica_gen #(
 
     clock_gate u_carrier_gate (
         .clk     (clk),
-        .enable  ((frame_cycle <= 3'd3) && !nxt_zero),
+        .enable  (frame_cycle <= 3'd3),
         .scan_en (scan_en),
         .gclk    (carrier_clk)
     );
