@@ -45,11 +45,11 @@
     "plusargs": ["+test=workload +case=workload",
                  "+test=case +case=fullscale",
                  "+test=case +case=four_epochs",
-                 "+test=case +case=offset_change",
+                 "+test=case +case=offset_change +early",
                  "+test=case +case=closed_loop",
                  "+test=case +case=short_delay",
                  "+test=reset_core +case=closed_loop",
-                 "+test=reset_pl +case=fullscale",
+                 "+test=reset_pl +case=fullscale +follow",
                  "+test=reset_ring +case=short_delay +looks=3",
                  "+test=ring",
                  "+test=resets_min +case=four_epochs +seed=3 +verilator+rand+reset+2",

@@ -156,6 +156,8 @@ module conga_ddm_tb;
   string case_name   = "";
   int    seed        = 1;
   int    looks       = 1;
+  bit    follow      = 0;
+  bit    early       = 0;
 
   function automatic void fail(input string text);
     errors++;
@@ -654,6 +656,113 @@ module conga_ddm_tb;
     note($sformatf("%0d looks a page: %0d pages of the case make %0d", looks, pages, groups));
   endtask
 
+  // Replica r follows channel 4 + r, a copy of the channel it followed. An
+  // open-loop channel does not depend on its loop service slot, so the stream
+  // stays that of the case. The copies must not take their bit near the
+  // service, where the slot decides which bit is newest.
+  task automatic follow_copies();
+    logic [39:0] kept [$];
+    logic [39:0] copies [$];
+    logic [2:0]  source [4];
+    logic [31:0] data;
+
+    for (int r = 0; r < 4; r++)
+      source[r] = 3'(r);
+    for (int i = 0; i < n_setup; i++)
+      if (setup[i][39:32] >= REP_BASE && setup[i][39:32] < REP_BASE + 16 && setup[i][33:32] == 2'd0)
+        source[setup[i][35:34]] = setup[i][2:0];
+
+    for (int r = 0; r < 4; r++) begin
+      if (source[r] >= 4)
+        fail($sformatf("replica %0d already follows channel %0d", r, source[r]));
+      data = shadow_of_setup(8'(CH_BASE + 4 * source[r]));
+      if (data[1])
+        fail($sformatf("channel %0d runs a closed loop, so its copy would differ", source[r]));
+      data = shadow_of_setup(8'(REP_BASE + 4 * r + 1));
+      if ((data[25:16] == 0 && data[15:0] >= 16'h8000) || (data[25:16] == 1 && data[15:0] < 16'h8000))
+        fail($sformatf("replica %0d offset 0x%08h is too close to the loop service", r, data));
+    end
+    for (int i = 0; i < n_events; i++)
+      if (events[i][39:32] >= CH_BASE && events[i][39:32] < PROMPT_BASE || events[i][39:32] >= REP_BASE)
+        fail($sformatf("case %s changes a channel or replica while running", case_name));
+
+    for (int i = 0; i < n_setup - 1; i++) begin
+      logic [7:0] address;
+      address = setup[i][39:32];
+      if (address >= CH_BASE + 16 && address < PROMPT_BASE)
+        continue;
+      if (address >= REP_BASE && address < REP_BASE + 16 && address[1:0] == 2'd0)
+        continue;
+      kept.push_back(setup[i]);
+      for (int r = 0; r < 4; r++)
+        if (address >= CH_BASE + 4 * source[r] && address < CH_BASE + 4 * source[r] + 4)
+          copies.push_back({address + 8'(16 + 4 * r - 4 * source[r]), setup[i][31:0]});
+    end
+    for (int r = 0; r < 4; r++)
+      copies.push_back({8'(REP_BASE + 4 * r), 32'(4 + r)});
+    copies.push_back(setup[n_setup - 1]);
+    n_setup = 0;
+    foreach (kept[i]) begin
+      setup[n_setup] = kept[i];
+      n_setup++;
+    end
+    foreach (copies[i]) begin
+      setup[n_setup] = copies[i];
+      n_setup++;
+    end
+
+    for (int r = 0; r < 4; r++)
+      for (int i = 0; i < n_regs; i++) begin
+        logic [7:0] address;
+        address = regs[i][39:32];
+        if (address >= CH_BASE + 4 * source[r] && address < CH_BASE + 4 * source[r] + 4)
+          set_end_register(address + 8'(16 + 4 * r - 4 * source[r]), regs[i][31:0]);
+        if (address >= PROMPT_BASE + 2 * source[r] && address < PROMPT_BASE + 2 * source[r] + 2)
+          set_end_register(address + 8'(8 + 2 * r - 2 * source[r]), regs[i][31:0]);
+        if (address == REP_BASE + 4 * r)
+          set_end_register(address, 32'(4 + r));
+      end
+    note($sformatf("replicas follow channels 4 to 7, copies of channels %0d %0d %0d %0d",
+                   source[0], source[1], source[2], source[3]));
+  endtask
+
+  // The last value that the setup writes to a register
+  function automatic logic [31:0] shadow_of_setup(input logic [7:0] address);
+    logic [31:0] value;
+
+    value = reset_value(address);
+    for (int i = 0; i < n_setup; i++)
+      if (setup[i][39:32] == address)
+        value = setup[i][31:0];
+    return value;
+  endfunction
+
+  // An offset or Doppler word written after a channel change in the same
+  // millisecond is also written 500 samples before the change. Both writes
+  // wait with the change for the page start, so the stream stays that of the
+  // case.
+  task automatic early_writes();
+    logic [71:0] added [$];
+
+    for (int i = 0; i < n_events; i++) begin
+      logic [7:0] address;
+      int         sample;
+      address = events[i][39:32];
+      sample  = int'(events[i][71:40]);
+      if (address >= REP_BASE && address < REP_BASE + 16 && address[1:0] == 2'd0 &&
+          (sample - 500) % MS_SAMPLES >= 1000 && (sample - 500) / MS_SAMPLES == sample / MS_SAMPLES)
+        for (int j = i + 1; j < n_events; j++)
+          if (events[j][39:34] == address[7:2] && events[j][33:32] != 2'd0 &&
+              int'(events[j][71:40]) / MS_SAMPLES == sample / MS_SAMPLES)
+            added.push_back({32'(sample - 500), events[j][39:0]});
+    end
+    foreach (added[k])
+      add_event(int'(added[k][71:40]), added[k][39:32], added[k][31:0]);
+    if (added.size() == 0)
+      fail($sformatf("case %s has no offset written after a channel change", case_name));
+    note($sformatf("%0d offset or Doppler writes repeated before their channel change", added.size()));
+  endtask
+
   // ==========================================================================
   // Ring accesses across a reset
   // ==========================================================================
@@ -669,6 +778,9 @@ module conga_ddm_tb;
       first_edge = u_ring.last_start + 16;
     return first_edge;
   endfunction
+
+  int applied_count = 0;
+  int refused_count = 0;
 
   // One write with a core reset asserted offset_ns after the edge that takes
   // its first byte. The write must be applied with acknowledge, or refused
@@ -705,6 +817,8 @@ module conga_ddm_tb;
     acknowledged = back[0];
     refused      = back[1];
     data_in_ns   = u_ring.edge_ns(start + 5);
+    applied_count += acknowledged;
+    refused_count += refused;
     if (start != first_edge)
       fail($sformatf("%s: frame started in ring cycle %0d, not %0d", label, start, first_edge));
     else if (!complete || back[55:8] != {2'd1, 6'h3f, address, value} || back[7:2] != 6'd0)
@@ -786,6 +900,8 @@ module conga_ddm_tb;
     reset_all();
     check_id();
     check_case_size();
+    if (early)
+      early_writes();
     apply_setup();
     start_traffic();
     wait_traffic();
@@ -892,6 +1008,8 @@ module conga_ddm_tb;
       finish_bench();
     end
     watchdog_ns = 1.5e6 + n_samples * 5.0 * core_period_ns;
+    if (follow)
+      follow_copies();
     apply_setup();
     start_traffic();
 
@@ -1275,6 +1393,7 @@ module conga_ddm_tb;
     for (int offset = -8; offset <= 9; offset++)
       write_across_core_reset(-100.0 * offset - 70.0, 600.0, CH_BASE + 8'd29, 32'h7000_0000 + 32'(offset + 8),
                               $sformatf("frame %0d ring cycles after the core reset", offset));
+    note($sformatf("writes across a core reset: %0d applied, %0d refused", applied_count, refused_count));
     check_id();
   endtask
 
@@ -1335,6 +1454,7 @@ module conga_ddm_tb;
     for (int k = 0; k * core_period_ns < 900.0; k++)
       write_across_core_reset(400.0 + k * core_period_ns, 41 * core_period_ns, CH_BASE + 8'd29,
                               32'h6100_0000 + 32'(k), $sformatf("core reset %0d core cycles after byte 4", k));
+    note($sformatf("writes across a minimum core reset: %0d applied, %0d refused", applied_count, refused_count));
 
     // the ring reset at a few seeded core cycles of a write handshake
     for (int k = 0; k < 6; k++)
@@ -1540,6 +1660,8 @@ module conga_ddm_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("looks=%d", looks));
+    follow = $test$plusargs("follow");
+    early  = $test$plusargs("early");
     rng_state = rng_state ^ (seed * 32'h0100_0193);
 
     if (test_name != "resets_min") begin
