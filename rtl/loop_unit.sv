@@ -224,29 +224,70 @@ module loop_unit (
     assign carr_shifted  = 32'($signed(carr_shift_in)) >>> carr_shift;
     assign code_shifted  = 32'($signed(code_shift_in)) >>> code_shift;
 
+    // The 32-bit sums go in 16-bit halves: integrator low half in frame
+    // cycle 1, its high half and the word's low half in cycle 2, the word's
+    // high half in cycle 3.
+    logic             closed;
+    logic [15:0]      carr_acc_half;
+    logic [15:0]      code_acc_half;
+    logic [15:0]      carr_reg_half;
+    logic [15:0]      code_reg_half;
+    logic [31:0]      carr_prop;
+    logic [31:0]      code_prop;
+    logic [16:0]      carr_acc_low;
+    logic [16:0]      code_acc_low;
+    logic [17:0]      carr_word_low;
+    logic [17:0]      code_word_low;
+    logic             carr_acc_carry;
+    logic             code_acc_carry;
+    logic [1:0]       carr_word_carry;
+    logic [1:0]       code_word_carry;
+
+    assign closed        = ch_loop[slot_age3];
+    assign carr_acc_half = frame_cycle[1] ? carr_acc[slot_age3][31:16] : carr_acc[slot_age3][15:0];
+    assign code_acc_half = frame_cycle[1] ? code_acc[slot_age3][31:16] : code_acc[slot_age3][15:0];
+    assign carr_reg_half = frame_cycle[0] ? ch_carr_reg[slot_age3][31:16] : ch_carr_reg[slot_age3][15:0];
+    assign code_reg_half = frame_cycle[0] ? ch_code_reg[slot_age3][31:16] : ch_code_reg[slot_age3][15:0];
+    assign carr_prop     = 32'($signed(carr_part));
+    assign code_prop     = 32'($signed(code_part));
+    assign carr_acc_low  = {1'b0, carr_acc_half} + {1'b0, carr_sum[15:0]};
+    assign code_acc_low  = {1'b0, code_acc_half} + {1'b0, code_sum[15:0]};
+    assign carr_word_low = {2'b00, carr_reg_half} + {2'b00, carr_sum[15:0]} + {2'b00, carr_prop[15:0]};
+    assign code_word_low = {2'b00, code_reg_half} + {2'b00, code_sum[15:0]} + {2'b00, code_prop[15:0]};
+
     // carr_sum and code_sum hold the integral terms, then the integrators'
     // new values, then the new words until the sample edge of s + 4.
     always_ff @(posedge clk) begin
         case (frame_cycle)
             3'd0: begin
-                carr_sum     <= carr_shifted;
-                code_sum     <= code_shifted;
-                carr_part    <= carr_error;
-                code_part    <= code_error;
+                carr_sum  <= carr_shifted;
+                code_sum  <= code_shifted;
+                carr_part <= carr_error;
+                code_part <= code_error;
             end
             3'd1: begin
-                carr_sum  <= carr_acc[slot_age3] + carr_sum;
-                code_sum  <= code_acc[slot_age3] + code_sum;
-                carr_part <= carr_shifted[19:0];
-                code_part <= code_shifted[20:0];
+                carr_sum[15:0] <= carr_acc_low[15:0];
+                code_sum[15:0] <= code_acc_low[15:0];
+                carr_acc_carry <= carr_acc_low[16];
+                code_acc_carry <= code_acc_low[16];
+                carr_part      <= carr_shifted[19:0];
+                code_part      <= code_shifted[20:0];
             end
             3'd2: begin
-                if (ch_loop[slot_age3]) begin
-                    carr_sum <= ch_carr_reg[slot_age3] + carr_sum + 32'($signed(carr_part));
-                    code_sum <= ch_code_reg[slot_age3] + code_sum + 32'($signed(code_part));
+                carr_sum[31:16] <= carr_acc_half + carr_sum[31:16] + {15'd0, carr_acc_carry};
+                code_sum[31:16] <= code_acc_half + code_sum[31:16] + {15'd0, code_acc_carry};
+                carr_sum[15:0]  <= closed ? carr_word_low[15:0] : carr_reg_half;
+                code_sum[15:0]  <= closed ? code_word_low[15:0] : code_reg_half;
+                carr_word_carry <= carr_word_low[17:16];
+                code_word_carry <= code_word_low[17:16];
+            end
+            3'd3: begin
+                if (closed) begin
+                    carr_sum[31:16] <= carr_reg_half + carr_sum[31:16] + carr_prop[31:16] + {14'd0, carr_word_carry};
+                    code_sum[31:16] <= code_reg_half + code_sum[31:16] + code_prop[31:16] + {14'd0, code_word_carry};
                 end else begin
-                    carr_sum <= ch_carr_reg[slot_age3];
-                    code_sum <= ch_code_reg[slot_age3];
+                    carr_sum[31:16] <= carr_reg_half;
+                    code_sum[31:16] <= code_reg_half;
                 end
             end
             default: begin
@@ -255,27 +296,34 @@ module loop_unit (
     end
 
     // Integrators, cleared at every start of their channel. Starts fall on
-    // sample edges and integrator writes in frame cycle 2, so they share the
-    // write data.
-    logic [7:0]  acc_load;
-    logic [31:0] carr_acc_data;
-    logic [31:0] code_acc_data;
+    // sample edges and integrator writes in frame cycles 2 and 3, so they
+    // share the write data: the low half in cycle 2, the high half in cycle 3.
+    logic [7:0]  acc_low_load;
+    logic [7:0]  acc_high_load;
+    logic [15:0] carr_acc_data;
+    logic [15:0] code_acc_data;
 
-    assign carr_acc_data = sample_strobe ? '0 : carr_sum;
-    assign code_acc_data = sample_strobe ? '0 : code_sum;
+    assign carr_acc_data = sample_strobe ? '0 : (frame_cycle[0] ? carr_sum[31:16] : carr_sum[15:0]);
+    assign code_acc_data = sample_strobe ? '0 : (frame_cycle[0] ? code_sum[31:16] : code_sum[15:0]);
 
     always_comb begin
-        acc_load = ch_restart;
-        if (live[3] && (frame_cycle == 3'd2) && ch_loop[slot_age3]) begin
-            acc_load[slot_age3] = 1'b1;
+        acc_low_load  = ch_restart;
+        acc_high_load = ch_restart;
+        if (live[3] && closed) begin
+            acc_low_load[slot_age3]  = acc_low_load[slot_age3] || (frame_cycle == 3'd2);
+            acc_high_load[slot_age3] = acc_high_load[slot_age3] || (frame_cycle == 3'd3);
         end
     end
 
     always_ff @(posedge clk) begin
         for (int c = 0; c < 8; c++) begin
-            if (acc_load[c]) begin
-                carr_acc[c] <= carr_acc_data;
-                code_acc[c] <= code_acc_data;
+            if (acc_low_load[c]) begin
+                carr_acc[c][15:0] <= carr_acc_data;
+                code_acc[c][15:0] <= code_acc_data;
+            end
+            if (acc_high_load[c]) begin
+                carr_acc[c][31:16] <= carr_acc_data;
+                code_acc[c][31:16] <= code_acc_data;
             end
         end
     end

@@ -43,6 +43,9 @@ module time_base (
     // Segment and millisecond position
     // ------------------------------------------------------------------------
 
+    // The millisecond count steps in two halves, with the carry between them
+    // prepared at the step before.
+    logic       ms_low_full;
     logic [9:0] next_seg_sample;
     logic [3:0] next_seg_index;
     logic       next_seg_last;
@@ -74,6 +77,7 @@ module time_base (
             cur_seg_last   <= 1'b0;
             cur_slot       <= '0;
             cur_ms         <= '0;
+            ms_low_full    <= 1'b0;
             nxt_zero       <= 1'b1;
             nxt_ms_first   <= 1'b1;
         end else if (sample_strobe) begin
@@ -84,7 +88,9 @@ module time_base (
             nxt_zero       <= 1'b0;
             nxt_ms_first   <= next_ms_last;
             if (nxt_ms_first && !nxt_zero) begin
-                cur_ms <= cur_ms + 32'd1;
+                cur_ms[15:0]  <= cur_ms[15:0] + 16'd1;
+                cur_ms[31:16] <= cur_ms[31:16] + {15'd0, ms_low_full};
+                ms_low_full   <= (cur_ms[15:0] == 16'hfffe);
             end
         end
     end

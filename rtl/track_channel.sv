@@ -59,9 +59,9 @@ module track_channel (
     // Clock gate
     // ------------------------------------------------------------------------
 
-    // The channel clocks at its sample edges, in frame cycles 0 and 1 of the
-    // correlator pipeline, through the C/A generator's jump and on a dump
-    // hand-over.
+    // The channel clocks at its sample edges, in frame cycle 0 while
+    // running, in frame cycle 1 of the correlator pipeline, through the C/A
+    // generator's jump and on a dump hand-over.
     logic correlate;
     logic ca_busy;
     logic gate_enable;
@@ -69,7 +69,8 @@ module track_channel (
 
     assign gate_enable = ca_busy
                       || (sample_strobe && (running || jump || start))
-                      || (correlate && (frame_cycle[2:1] == 2'b00))
+                      || (running && (frame_cycle == 3'd0))
+                      || (correlate && (frame_cycle == 3'd1))
                       || dump_taken;
 
     clock_gate u_gate (
@@ -83,7 +84,6 @@ module track_channel (
     // Code and carrier NCOs
     // ------------------------------------------------------------------------
 
-    logic [32:0] code_sum;
     logic        chip_step;
     logic        chip_wrap;
     logic        early_epoch;
@@ -91,9 +91,32 @@ module track_channel (
     logic [31:0] carr_word;
     logic [31:0] code_word;
 
-    assign code_sum  = {1'b0, phase_f} + {1'b0, code_word};
-    assign chip_step = code_sum[32];
-    assign chip_wrap = (phase_i == CHIP_LAST);
+    // Both 32-bit phase additions are split at bit 16. The low-half carries
+    // are taken in frame cycle 0, so the sample edge sees two 16-bit adds.
+    logic        code_carry;
+    logic        carr_carry;
+    logic [16:0] code_low;
+    logic [16:0] carr_low;
+    logic [15:0] code_high;
+    logic [15:0] carr_high;
+    logic [31:0] code_sum;
+    logic [31:0] theta_next;
+
+    assign code_low  = {1'b0, phase_f[15:0]} + {1'b0, code_word[15:0]};
+    assign carr_low  = {1'b0, theta[15:0]} + {1'b0, carr_word[15:0]};
+
+    always_ff @(posedge gclk) begin
+        if (frame_cycle == 3'd0) begin
+            code_carry <= code_low[16];
+            carr_carry <= carr_low[16];
+        end
+    end
+
+    assign {chip_step, code_high} = {1'b0, phase_f[31:16]} + {1'b0, code_word[31:16]} + {16'd0, code_carry};
+    assign carr_high  = theta[31:16] + carr_word[31:16] + {15'd0, carr_carry};
+    assign code_sum   = {code_high, code_low[15:0]};
+    assign theta_next = {carr_high, carr_low[15:0]};
+    assign chip_wrap  = (phase_i == CHIP_LAST);
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -117,7 +140,7 @@ module track_channel (
         end else if (sample_strobe) begin
             jump <= 1'b0;
             if (running) begin
-                phase_f     <= code_sum[31:0];
+                phase_f     <= code_sum;
                 early_epoch <= chip_step && chip_wrap;
                 if (chip_step && chip_wrap) begin
                     phase_i <= '0;
@@ -136,7 +159,7 @@ module track_channel (
             carr_word <= carr_reg;
             code_word <= code_reg;
         end else if (sample_strobe) begin
-            theta <= theta + carr_word;
+            theta <= theta_next;
             if (upd_strobe) begin
                 carr_word <= upd_carr_word;
                 code_word <= upd_code_word;
