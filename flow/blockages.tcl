@@ -1,0 +1,112 @@
+# ============================================================================
+# blockages.tcl    Macro halos, column-gap blockages and row cuts
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set halo     [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
+set west_gap [expr {round($::env(WEST_GAP_UM) * $dbu)}]
+
+# Blockage edges go outward to the site and row grid, so that every row is
+# cut on a site boundary outside the blockage.
+set row  [lindex [$block getRows] 0]
+set site [[$row getSite] getWidth]
+set rows [[$row getSite] getHeight]
+
+proc blockage {x0 y0 x1 y1} {
+    upvar 1 block block core core site site rows rows
+    set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site) * $site}]
+    set y0 [expr {[$core yMin] + (($y0 - [$core yMin]) / $rows) * $rows}]
+    set x1 [expr {[$core xMin] + (($x1 - [$core xMin] + $site - 1) / $site) * $site}]
+    set y1 [expr {[$core yMin] + (($y1 - [$core yMin] + $rows - 1) / $rows) * $rows}]
+    return [odb::dbBlockage_create $block $x0 $y0 [expr {min($x1, [$core xMax])}] [expr {min($y1, [$core yMax])}]]
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^(u_[a-z0-9]+)[/.]} [$inst getName] -> role]} {
+        dict set macros $role [$inst getBBox]
+    }
+}
+
+# ---------------------------------------------------------------- halos
+# A hard halo round every macro, wider on the west face of the east block.
+# Inside the core edges the halo is the routing margin for the port-1 ties.
+dict for {role box} $macros {
+    set west_halo $halo
+    if {$role in {u_ddm0 u_ddm2 u_coh0}} {
+        set west_halo $west_gap
+    }
+    blockage \
+        [expr {max([$box xMin] - $west_halo, [$core xMin])}] \
+        [expr {max([$box yMin] - $halo, [$core yMin])}] \
+        [expr {[$box xMax] + $halo}] \
+        [expr {[$box yMax] + $halo}]
+}
+
+# ---------------------------------------------------------------- column gap
+# The gap between the two columns carries the routes between channels N and
+# S. A soft blockage keeps the global placer out and lets repair buffer there.
+foreach {west east} {u_ddm0 u_ddm1 u_ddm2 u_ddm3 u_coh0 u_coh1} {
+    set west_box [dict get $macros $west]
+    set east_box [dict get $macros $east]
+    set gap [blockage \
+        [expr {[$west_box xMax] + $halo}] [$west_box yMin] \
+        [expr {[$east_box xMin] - $halo}] [$west_box yMax]]
+    $gap setSoft
+}
+
+# ---------------------------------------------------------------- rows
+# Rows are cut at every hard blockage, so that taps and cells only land on
+# sites that can be used. The tap step would cut them at the macro halo
+# alone, and leave taps under the wider gap on the west face.
+set hard {}
+foreach keepout [$block getBlockages] {
+    if {![$keepout isSoft]} {
+        lappend hard [$keepout getBBox]
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set spans [list [list [$box xMin] [$box xMax]]]
+    foreach keepout $hard {
+        if {[$keepout yMin] >= [$box yMax] || [$keepout yMax] <= [$box yMin]} {
+            continue
+        }
+        set kept {}
+        foreach span $spans {
+            lassign $span x0 x1
+            if {[$keepout xMax] <= $x0 || [$keepout xMin] >= $x1} {
+                lappend kept $span
+                continue
+            }
+            if {[$keepout xMin] > $x0} {
+                lappend kept [list $x0 [$keepout xMin]]
+            }
+            if {[$keepout xMax] < $x1} {
+                lappend kept [list [$keepout xMax] $x1]
+            }
+        }
+        set spans $kept
+    }
+    if {$spans eq [list [list [$box xMin] [$box xMax]]]} {
+        continue
+    }
+
+    set name   [$row getName]
+    set site   [$row getSite]
+    set orient [$row getOrient]
+    set width  [$row getSpacing]
+    set y      [$box yMin]
+    odb::dbRow_destroy $row
+    set part 0
+    foreach span $spans {
+        lassign $span x0 x1
+        set count [expr {($x1 - $x0) / $width}]
+        if {$count >= 2} {
+            odb::dbRow_create $block ${name}_[incr part] $site $x0 $y $orient HORIZONTAL $count $width
+        }
+    }
+}

@@ -1,0 +1,104 @@
+# ============================================================================
+# config.mk    OpenROAD-flow-scripts settings for conga_ddm
+# ============================================================================
+#
+# Read by the ORFS Makefile through DESIGN_CONFIG. flow/flow.mk passes
+# PROJECT_ROOT, RTL_FILES and SRAM_VIEW_DIR on the command line.
+
+export DESIGN_NAME     = conga_ddm
+export DESIGN_NICKNAME = conga_ddm
+export PLATFORM        = sky130hd
+
+PDK_SC_LIB   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+PDK_SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+# ---------------------------------------------------------------- sources
+export VERILOG_FILES      = $(RTL_FILES)
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/conga_ddm.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# ---------------------------------------------------------------- macros
+SRAM_MACROS = sky130_sram_1kbyte_1rw1r_8x1024_8 \
+              sky130_sram_1kbyte_1rw1r_32x256_8 \
+              sky130_sram_2kbyte_1rw1r_32x512_8
+
+SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEW_DIR)/$(macro)_TT_1p8V_25C.lib)
+
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEW_DIR)/$(macro).lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS  = $(foreach macro,$(SRAM_MACROS),$(PDK_SRAM_DIR)/gds/$(macro).gds)
+
+# ---------------------------------------------------------------- corners
+# Synthesis maps against the slow corner, which sets the clock. The platform
+# assigns LIB_FILES to the typical corner after this file is read, so the
+# slow list is made to override it.
+override export LIB_FILES = $(PDK_SC_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(PDK_SC_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES  = $(PDK_SC_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# ---------------------------------------------------------------- synthesis
+# ABC_AREA selects the ORFS script that maps for delay. With no adder map and
+# no ABC pass inside synth, that script alone maps the adders for the clock.
+export ABC_AREA               = 1
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 12219
+
+# Units stay separate modules, so equal pipeline registers in different
+# units are never merged and cells can be counted by unit. Small modules are
+# flattened into their parent with "." in their names (u_rst_core.stage).
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+
+# ---------------------------------------------------------------- floorplan
+export PLACE_SITE        = unithd
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/pre_floorplan.tcl
+export FOOTPRINT_TCL     = $(PROJECT_ROOT)/flow/floorplan.tcl
+
+# Die and core are computed in flow/outline.tcl from the cell area after
+# scan replacement. These values only select the ORFS die-and-core method.
+export DIE_AREA  = 0 0 100 100
+export CORE_AREA = 10 10 90 90
+
+export TARGET_UTILIZATION = 46
+export IO_MARGIN_UM       = 10
+export CORE_MARGIN_UM     = 10
+export MACRO_HALO_UM      = 10
+export WEST_GAP_UM        = 20
+export COLUMN_GAP_UM      = 60
+export MIN_CHANNEL_UM     = 60
+
+# ORFS runs the macro placer even when every macro is placed and locked. It
+# then only reports the locked macros, provided it sees no blockage and no
+# halo of its own, so flow/blockages.tcl runs at the tap step.
+export MACRO_PLACE_HALO = 0 0
+
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export PDN_TCL     = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# ---------------------------------------------------------------- routing layers
+export MIN_ROUTING_LAYER     = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER     = met4
+export FASTROUTE_TCL         = $(PROJECT_ROOT)/flow/fastroute.tcl
+
+# ---------------------------------------------------------------- placement
+export PLACE_DENSITY          = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN      = 0
+export HOLD_SLACK_MARGIN      = 0.02
+export SETUP_SLACK_MARGIN     = 0.0
+export TNS_END_PERCENT        = 100
+
+# Tie cells for macro pins on a margin face can land on the macro itself,
+# and the nearest legal row is then up to 450 um away.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {600 600}
+
+export DONT_BUFFER_PORTS     = 1
+export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/pre_global_place.tcl
+export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/supply_connect.tcl
+export PRE_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/cell_padding.tcl
+
+export SKIP_REPORT_METRICS = 0

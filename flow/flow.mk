@@ -1,0 +1,123 @@
+# ============================================================================
+# flow.mk    Physical flow targets through placement
+# ============================================================================
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+# ---------------------------------------------------------------- run settings
+# FLOW_VARIANT keeps side-by-side runs apart under FLOW_WORK. RTL_LIST is
+# design.json (its "files") or a plain list of source files, one a line.
+FLOW_WORK    ?= $(PROJECT_ROOT)/build/flow
+FLOW_VARIANT ?= base
+NUM_CORES    ?= 4
+RTL_LIST     ?= $(PROJECT_ROOT)/design.json
+
+FLOW_RESULTS  = $(FLOW_WORK)/results/sky130hd/conga_ddm/$(FLOW_VARIANT)
+FLOW_LOGS     = $(FLOW_WORK)/logs/sky130hd/conga_ddm/$(FLOW_VARIANT)
+FLOW_REPORTS  = $(FLOW_WORK)/reports/sky130hd/conga_ddm/$(FLOW_VARIANT)
+SRAM_VIEW_DIR = $(FLOW_WORK)/views
+
+SRAM_MACROS = sky130_sram_1kbyte_1rw1r_8x1024_8 \
+              sky130_sram_1kbyte_1rw1r_32x256_8 \
+              sky130_sram_2kbyte_1rw1r_32x512_8
+
+rtl_files = $(if $(filter %.json,$(RTL_LIST)),\
+    $(shell jq -r '.files[]' $(RTL_LIST)),\
+    $(shell grep -v '^\s*\(#\|$$\)' $(RTL_LIST)))
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+    WORK_HOME=$(FLOW_WORK) \
+    FLOW_VARIANT=$(FLOW_VARIANT) \
+    NUM_CORES=$(NUM_CORES) \
+    PROJECT_ROOT=$(PROJECT_ROOT) \
+    SRAM_VIEW_DIR=$(SRAM_VIEW_DIR) \
+    RTL_FILES="$(addprefix $(PROJECT_ROOT)/,$(rtl_files))"
+
+.PHONY: sram-views synth floorplan gpl place flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault ci-flow
+
+# ---------------------------------------------------------------- SRAM views
+$(SRAM_VIEW_DIR)/.done: $(FLOW_DIR)/sram_views.tcl
+	tclsh $(FLOW_DIR)/sram_views.tcl $(SRAM_VIEW_DIR) $(SRAM_MACROS)
+	touch $@
+
+sram-views: $(SRAM_VIEW_DIR)/.done
+
+# ---------------------------------------------------------------- stages
+synth: sram-views
+	$(ORFS) synth
+
+floorplan: sram-views
+	$(ORFS) floorplan
+
+gpl: sram-views
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+place: sram-views
+	$(ORFS) place
+
+# Restart one stage from the database before it, for example
+# make flow-redo STAGE=2_1_floorplan
+flow-redo: sram-views
+	$(ORFS) do-$(STAGE)
+
+flow-clean:
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS) \
+	    $(FLOW_WORK)/objects/sky130hd/conga_ddm/$(FLOW_VARIANT)
+
+# ---------------------------------------------------------------- checks
+# CHECK_STAGE gpl checks the global placement, where cells are not yet on
+# rows. The fault cases must each make the check fail on the rules listed
+# in their expect file.
+CHECK_STAGE ?= placed
+CHECK_PLACED ?= $(FLOW_RESULTS)/$(if $(filter gpl,$(CHECK_STAGE)),3_3_place_gp.odb,3_place.odb)
+CHECK_ENV = CHECK_PLACED=$(CHECK_PLACED) \
+    CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_1_floorplan.odb \
+    CHECK_STAGE=$(CHECK_STAGE)
+OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+FAULT_CASES = $(PROJECT_ROOT)/tests/cases/floorplan_rotated $(PROJECT_ROOT)/tests/cases/floorplan_met5
+CHECK_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    $(wildcard $(SRAM_VIEW_DIR)/*.lib)
+
+check-floorplan:
+	$(CHECK_ENV) CHECK_CONFIG=$(FLOW_DIR)/config.mk \
+	    $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+check-floorplan-fault:
+	@for case in $(FAULT_CASES); do \
+	    patch=$$(ls $$case/patch.tcl 2>/dev/null); \
+	    settings=$$(ls $$case/settings.mk 2>/dev/null); \
+	    log=$(FLOW_LOGS)/check_$$(basename $$case).log; \
+	    mkdir -p $(FLOW_LOGS); \
+	    if $(CHECK_ENV) CHECK_CONFIG="$(FLOW_DIR)/config.mk $$settings" CHECK_PATCH="$$patch" \
+	        $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "FAULT CASE $$(basename $$case): the check passed, so it misses the fault"; exit 1; \
+	    fi; \
+	    while read -r rule; do \
+	        grep -q "^FAIL $$rule" $$log || { echo "FAULT CASE $$(basename $$case): no failure of '$$rule' ($$log)"; exit 1; }; \
+	    done < $$case/expect; \
+	    grep -q "^FLOORPLAN CHECK FAIL" $$log || { echo "FAULT CASE $$(basename $$case): no verdict ($$log)"; exit 1; }; \
+	    echo "FAULT CASE $$(basename $$case): failed as expected on $$(paste -sd, $$case/expect)"; \
+	done
+
+check-constraints:
+	@for mode in func shift; do \
+	    CHECK_DB=$(CHECK_PLACED) CHECK_SDC=$(PROJECT_ROOT)/constraints/conga_ddm.sdc \
+	    CHECK_MODE=$$mode CHECK_LIBS="$(CHECK_LIBS)" \
+	        $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_constraints.tcl || exit 1; \
+	done
+
+check-constraints-fault:
+	@case=$(PROJECT_ROOT)/tests/cases/sdc_unmatched; log=$(FLOW_LOGS)/check_sdc_unmatched.log; \
+	mkdir -p $(FLOW_LOGS); \
+	if CHECK_DB=$(CHECK_PLACED) CHECK_SDC="$(PROJECT_ROOT)/constraints/conga_ddm.sdc $$case/extra.sdc" \
+	    CHECK_MODE=func CHECK_LIBS="$(CHECK_LIBS)" \
+	    $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_constraints.tcl > $$log 2>&1; then \
+	    echo "FAULT CASE sdc_unmatched: the check passed, so it misses the fault"; exit 1; \
+	fi; \
+	grep -q "^FAIL sdc" $$log || { echo "FAULT CASE sdc_unmatched: no failure of 'sdc' ($$log)"; exit 1; }; \
+	echo "FAULT CASE sdc_unmatched: failed as expected on sdc"
+
+ci-flow:
+	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) RTL_LIST=$(RTL_LIST) $(FLOW_DIR)/ci_flow.sh
