@@ -202,109 +202,84 @@ module loop_unit (
     // Loop filters, service sample + 3
     // ------------------------------------------------------------------------
 
-    logic [7:0][31:0] carr_acc;
-    logic [7:0][31:0] code_acc;
-    logic [31:0]      carr_sum;
-    logic [31:0]      code_sum;
-    logic [19:0]      carr_part;
-    logic [20:0]      code_part;
-    logic [19:0]      carr_shift_in;
-    logic [20:0]      code_shift_in;
-    logic [4:0]       carr_shift;
-    logic [4:0]       code_shift;
-    logic [31:0]      carr_shifted;
-    logic [31:0]      code_shifted;
+    // Loop 0 is the carrier loop, loop 1 the code loop
+    logic [7:0][1:0][31:0] loop_acc;
+    logic [1:0][20:0]      loop_error;
+    logic [1:0][4:0]       gain_int;
+    logic [1:0][4:0]       gain_prop;
+    logic [1:0][31:0]      integral;
+    logic [1:0][20:0]      prop;
+    logic [1:0][31:0]      prop_term;
+    logic [1:0][31:0]      word;
+    logic [1:0][15:0]      acc_half;
+    logic [1:0][15:0]      reg_half;
+    logic [1:0]            acc_carry;
+    logic [1:0]            base_carry;
+    logic [1:0]            word_carry;
+    logic                  closed;
 
-    // One shifter per loop: the integral term in frame cycle 0, the
-    // proportional term in cycle 1.
-    assign carr_shift_in = (frame_cycle == 3'd0) ? carr_error : carr_part;
-    assign code_shift_in = (frame_cycle == 3'd0) ? code_error : code_part;
-    assign carr_shift    = (frame_cycle == 3'd0) ? ki_carr : kp_carr;
-    assign code_shift    = (frame_cycle == 3'd0) ? ki_code : kp_code;
-    assign carr_shifted  = 32'($signed(carr_shift_in)) >>> carr_shift;
-    assign code_shifted  = 32'($signed(code_shift_in)) >>> code_shift;
+    assign loop_error[0] = 21'($signed(carr_error));
+    assign loop_error[1] = code_error;
+    assign gain_int      = {ki_code, ki_carr};
+    assign gain_prop     = {kp_code, kp_carr};
 
-    // The 32-bit sums go in 16-bit halves: integrator low half in frame
-    // cycle 1, its high half and the word's low half in cycle 2, the word's
-    // high half in cycle 3.
-    logic             closed;
-    logic [15:0]      carr_acc_half;
-    logic [15:0]      code_acc_half;
-    logic [15:0]      carr_reg_half;
-    logic [15:0]      code_reg_half;
-    logic [31:0]      carr_prop;
-    logic [31:0]      code_prop;
-    logic [16:0]      carr_acc_low;
-    logic [16:0]      code_acc_low;
-    logic [17:0]      carr_word_low;
-    logic [17:0]      code_word_low;
-    logic             carr_acc_carry;
-    logic             code_acc_carry;
-    logic [1:0]       carr_word_carry;
-    logic [1:0]       code_word_carry;
-
-    assign closed        = ch_loop[slot_age3];
-    assign carr_acc_half = frame_cycle[1] ? carr_acc[slot_age3][31:16] : carr_acc[slot_age3][15:0];
-    assign code_acc_half = frame_cycle[1] ? code_acc[slot_age3][31:16] : code_acc[slot_age3][15:0];
-    assign carr_reg_half = frame_cycle[0] ? ch_carr_reg[slot_age3][31:16] : ch_carr_reg[slot_age3][15:0];
-    assign code_reg_half = frame_cycle[0] ? ch_code_reg[slot_age3][31:16] : ch_code_reg[slot_age3][15:0];
-    assign carr_prop     = 32'($signed(carr_part));
-    assign code_prop     = 32'($signed(code_part));
-    assign carr_acc_low  = {1'b0, carr_acc_half} + {1'b0, carr_sum[15:0]};
-    assign code_acc_low  = {1'b0, code_acc_half} + {1'b0, code_sum[15:0]};
-    assign carr_word_low = {2'b00, carr_reg_half} + {2'b00, carr_sum[15:0]} + {2'b00, carr_prop[15:0]};
-    assign code_word_low = {2'b00, code_reg_half} + {2'b00, code_sum[15:0]} + {2'b00, code_prop[15:0]};
-
-    // carr_sum and code_sum hold the integral terms, then the integrators'
-    // new values, then the new words until the sample edge of s + 4.
+    // The 32-bit sums go in 16-bit halves, one add per half and cycle. In
+    // frame cycle 1 the low halves of the integrator (integrator plus
+    // integral term) and of the base (register plus proportional term), in
+    // cycle 2 their high halves and the low half of the word (base plus
+    // integrator), in cycle 3 the high half of the word. Integrator and
+    // register halves and the loop bit are selected into flops the cycle
+    // before their use, to keep the channel multiplexers out of the adders'
+    // cycle.
     always_ff @(posedge clk) begin
-        case (frame_cycle)
-            3'd0: begin
-                carr_sum  <= carr_shifted;
-                code_sum  <= code_shifted;
-                carr_part <= carr_error;
-                code_part <= code_error;
-            end
-            3'd1: begin
-                carr_sum[15:0] <= carr_acc_low[15:0];
-                code_sum[15:0] <= code_acc_low[15:0];
-                carr_acc_carry <= carr_acc_low[16];
-                code_acc_carry <= code_acc_low[16];
-                carr_part      <= carr_shifted[19:0];
-                code_part      <= code_shifted[20:0];
-            end
-            3'd2: begin
-                carr_sum[31:16] <= carr_acc_half + carr_sum[31:16] + {15'd0, carr_acc_carry};
-                code_sum[31:16] <= code_acc_half + code_sum[31:16] + {15'd0, code_acc_carry};
-                carr_sum[15:0]  <= closed ? carr_word_low[15:0] : carr_reg_half;
-                code_sum[15:0]  <= closed ? code_word_low[15:0] : code_reg_half;
-                carr_word_carry <= carr_word_low[17:16];
-                code_word_carry <= code_word_low[17:16];
-            end
-            3'd3: begin
-                if (closed) begin
-                    carr_sum[31:16] <= carr_reg_half + carr_sum[31:16] + carr_prop[31:16] + {14'd0, carr_word_carry};
-                    code_sum[31:16] <= code_reg_half + code_sum[31:16] + code_prop[31:16] + {14'd0, code_word_carry};
-                end else begin
-                    carr_sum[31:16] <= carr_reg_half;
-                    code_sum[31:16] <= code_reg_half;
+        closed <= ch_loop[slot_age3];
+        for (int l = 0; l < 2; l++) begin
+            acc_half[l] <= frame_cycle[0] ? loop_acc[slot_age3][l][31:16] : loop_acc[slot_age3][l][15:0];
+        end
+        reg_half[0] <= frame_cycle[0] ? ch_carr_reg[slot_age3][31:16] : ch_carr_reg[slot_age3][15:0];
+        reg_half[1] <= frame_cycle[0] ? ch_code_reg[slot_age3][31:16] : ch_code_reg[slot_age3][15:0];
+    end
+
+    // An open loop adds neither term, so its word is the register itself
+    for (genvar l = 0; l < 2; l++) begin : g_prop
+        assign prop_term[l] = closed ? 32'($signed(prop[l])) : 32'd0;
+    end
+
+    always_ff @(posedge clk) begin
+        for (int l = 0; l < 2; l++) begin
+            case (frame_cycle)
+                3'd0: begin
+                    integral[l] <= 32'($signed(loop_error[l])) >>> gain_int[l];
+                    prop[l]     <= $signed(loop_error[l]) >>> gain_prop[l];
                 end
-            end
-            default: begin
-            end
-        endcase
+                3'd1: begin
+                    {acc_carry[l], integral[l][15:0]} <= {1'b0, acc_half[l]} + {1'b0, integral[l][15:0]};
+                    {base_carry[l], word[l][15:0]}    <= {1'b0, reg_half[l]} + {1'b0, prop_term[l][15:0]};
+                end
+                3'd2: begin
+                    integral[l][31:16]                <= acc_half[l] + integral[l][31:16] + {15'd0, acc_carry[l]};
+                    word[l][31:16]                    <= reg_half[l] + prop_term[l][31:16] + {15'd0, base_carry[l]};
+                    {word_carry[l], word[l][15:0]}    <= {1'b0, word[l][15:0]} + {1'b0, closed ? integral[l][15:0] : 16'd0};
+                end
+                3'd3: begin
+                    word[l][31:16] <= word[l][31:16] + (closed ? integral[l][31:16] : 16'd0) + {15'd0, word_carry[l]};
+                end
+                default: begin
+                end
+            endcase
+        end
     end
 
     // Integrators, cleared at every start of their channel. Starts fall on
     // sample edges and integrator writes in frame cycles 2 and 3, so they
     // share the write data: the low half in cycle 2, the high half in cycle 3.
-    logic [7:0]  acc_low_load;
-    logic [7:0]  acc_high_load;
-    logic [15:0] carr_acc_data;
-    logic [15:0] code_acc_data;
+    logic [7:0]       acc_low_load;
+    logic [7:0]       acc_high_load;
+    logic [1:0][15:0] acc_data;
 
-    assign carr_acc_data = sample_strobe ? '0 : (frame_cycle[0] ? carr_sum[31:16] : carr_sum[15:0]);
-    assign code_acc_data = sample_strobe ? '0 : (frame_cycle[0] ? code_sum[31:16] : code_sum[15:0]);
+    for (genvar l = 0; l < 2; l++) begin : g_acc_data
+        assign acc_data[l] = sample_strobe ? 16'd0 : (frame_cycle[0] ? integral[l][31:16] : integral[l][15:0]);
+    end
 
     always_comb begin
         acc_low_load  = ch_restart;
@@ -317,13 +292,13 @@ module loop_unit (
 
     always_ff @(posedge clk) begin
         for (int c = 0; c < 8; c++) begin
-            if (acc_low_load[c]) begin
-                carr_acc[c][15:0] <= carr_acc_data;
-                code_acc[c][15:0] <= code_acc_data;
-            end
-            if (acc_high_load[c]) begin
-                carr_acc[c][31:16] <= carr_acc_data;
-                code_acc[c][31:16] <= code_acc_data;
+            for (int l = 0; l < 2; l++) begin
+                if (acc_low_load[c]) begin
+                    loop_acc[c][l][15:0] <= acc_data[l];
+                end
+                if (acc_high_load[c]) begin
+                    loop_acc[c][l][31:16] <= acc_data[l];
+                end
             end
         end
     end
@@ -337,8 +312,8 @@ module loop_unit (
         upd_strobe[slot_age3] = sample_strobe && live[3];
     end
 
-    assign upd_carr_word = carr_sum;
-    assign upd_code_word = code_sum;
+    assign upd_carr_word = word[0];
+    assign upd_code_word = word[1];
 
     // Newest epoch and bit are read only while the decided count is above 0
     always_ff @(posedge clk) begin

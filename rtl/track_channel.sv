@@ -59,8 +59,8 @@ module track_channel (
     // Clock gate
     // ------------------------------------------------------------------------
 
-    // The channel clocks at its sample edges, in frame cycle 0 while
-    // running, in frame cycle 1 of the correlator pipeline, through the C/A
+    // The channel clocks at its sample edges, in frame cycles 0 and 1 while
+    // running, in frame cycle 2 of the correlator pipeline, through the C/A
     // generator's jump and on a dump hand-over.
     logic correlate;
     logic ca_busy;
@@ -69,8 +69,8 @@ module track_channel (
 
     assign gate_enable = ca_busy
                       || (sample_strobe && (running || jump || start))
-                      || (running && (frame_cycle == 3'd0))
-                      || (correlate && (frame_cycle == 3'd1))
+                      || (running && (frame_cycle[2:1] == 2'b00))
+                      || (correlate && (frame_cycle == 3'd2))
                       || dump_taken;
 
     clock_gate u_gate (
@@ -92,29 +92,33 @@ module track_channel (
     logic [31:0] code_word;
 
     // Both 32-bit phase additions are split at bit 16. The low-half carries
-    // are taken in frame cycle 0, so the sample edge sees two 16-bit adds.
+    // are taken in frame cycle 0 and the chip step in cycle 1, so the sample
+    // edge sees only 16-bit adds.
     logic        code_carry;
     logic        carr_carry;
     logic [16:0] code_low;
     logic [16:0] carr_low;
-    logic [15:0] code_high;
+    logic [16:0] code_high;
     logic [15:0] carr_high;
     logic [31:0] code_sum;
     logic [31:0] theta_next;
 
     assign code_low  = {1'b0, phase_f[15:0]} + {1'b0, code_word[15:0]};
     assign carr_low  = {1'b0, theta[15:0]} + {1'b0, carr_word[15:0]};
+    assign code_high = {1'b0, phase_f[31:16]} + {1'b0, code_word[31:16]} + {16'd0, code_carry};
+    assign carr_high = theta[31:16] + carr_word[31:16] + {15'd0, carr_carry};
 
     always_ff @(posedge gclk) begin
         if (frame_cycle == 3'd0) begin
             code_carry <= code_low[16];
             carr_carry <= carr_low[16];
         end
+        if (frame_cycle == 3'd1) begin
+            chip_step <= code_high[16];
+        end
     end
 
-    assign {chip_step, code_high} = {1'b0, phase_f[31:16]} + {1'b0, code_word[31:16]} + {16'd0, code_carry};
-    assign carr_high  = theta[31:16] + carr_word[31:16] + {15'd0, carr_carry};
-    assign code_sum   = {code_high, code_low[15:0]};
+    assign code_sum   = {code_high[15:0], code_low[15:0]};
     assign theta_next = {carr_high, carr_low[15:0]};
     assign chip_wrap  = (phase_i == CHIP_LAST);
 
@@ -274,9 +278,12 @@ module track_channel (
         end
     end
 
-    // Accumulators and dumps, frame cycle 1
+    // Accumulators and dumps. The sums add in two parts, bits 9:0 in frame
+    // cycle 1 and bits 18:10 with the carry in cycle 2, so no adder is wider
+    // than 10 bits. A dump takes the sums whole in cycle 1.
     logic [5:0][18:0] sums;
     logic [5:0][18:0] products;
+    logic [5:0]       sum_carry;
 
     for (genvar k = 0; k < 6; k++) begin : g_product
         logic signed [4:0] mixed;
@@ -291,10 +298,20 @@ module track_channel (
         end else if (correlate && (frame_cycle == 3'd1)) begin
             if (prompt_epoch) begin
                 dump_sums <= sums;
-                sums      <= products;
-            end else begin
-                for (int k = 0; k < 6; k++) begin
-                    sums[k] <= sums[k] + products[k];
+            end
+            for (int k = 0; k < 6; k++) begin
+                if (prompt_epoch) begin
+                    {sum_carry[k], sums[k][9:0]} <= {1'b0, products[k][9:0]};
+                end else begin
+                    {sum_carry[k], sums[k][9:0]} <= {1'b0, sums[k][9:0]} + {1'b0, products[k][9:0]};
+                end
+            end
+        end else if (correlate && (frame_cycle == 3'd2)) begin
+            for (int k = 0; k < 6; k++) begin
+                if (prompt_epoch) begin
+                    sums[k][18:10] <= products[k][18:10];
+                end else begin
+                    sums[k][18:10] <= sums[k][18:10] + products[k][18:10] + {8'd0, sum_carry[k]};
                 end
             end
         end
