@@ -37,12 +37,15 @@ module fe_port (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pin_valid  <= 1'b0;
-            pin_sample <= '0;
+            pin_valid <= 1'b0;
         end else begin
-            pin_valid  <= fe_valid;
-            pin_sample <= {fe_zen_i, fe_zen_q, fe_nad_i, fe_nad_q};
+            pin_valid <= fe_valid;
         end
+    end
+
+    // Sample bits are used only beside a valid, so they need no reset
+    always_ff @(posedge clk) begin
+        pin_sample <= {fe_zen_i, fe_zen_q, fe_nad_i, fe_nad_q};
     end
 
     // ------------------------------------------------------------------------
@@ -86,11 +89,13 @@ module fe_port (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_strobe <= 1'b0;
-            strobe_sample <= '0;
         end else begin
             sample_strobe <= accept;
-            strobe_sample <= pin_sample;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        strobe_sample <= pin_sample;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
