@@ -55,12 +55,9 @@ module async_fifo #(
     // Write side
     // ------------------------------------------------------------------------
 
-    // Each pointer crosses two stages behind the other side's alive flag, so
-    // the jump of a pointer cleared by its own reset is never seen before
-    // the flag has stopped this side.
     sync_bits #(
         .WIDTH  (PTR_BITS),
-        .STAGES (4)
+        .STAGES (2)
     ) u_rd_gray_sync (
         .clk      (wr_clk),
         .rst_n    (wr_rst_n),
@@ -107,6 +104,8 @@ module async_fifo #(
     // Read side
     // ------------------------------------------------------------------------
 
+    // The write pointer crosses two stages behind the core-alive flag, so a
+    // core reset stops the reader before the cleared pointer arrives.
     sync_bits #(
         .WIDTH  (PTR_BITS),
         .STAGES (4)

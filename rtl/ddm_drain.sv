@@ -80,9 +80,22 @@ module ddm_drain #(
     // ------------------------------------------------------------------------
 
     // The page is done once the stream has taken its last word, which the
-    // write side sees as an empty FIFO.
+    // write side sees as an empty FIFO. A stream reset clears the read
+    // pointer at once, and its jump can read as empty for one cycle before
+    // the flag, which crosses in as many stages, stops the drain. The FIFO
+    // must therefore read empty in two cycles running.
+    logic empty_before;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            empty_before <= 1'b0;
+        end else begin
+            empty_before <= fifo_wr_count == 5'd0;
+        end
+    end
+
     assign drain_done = page_waiting && issued && !port_valid && !read_valid && !fifo_wr_en
-                        && fifo_wr_count == 5'd0 && !fifo_wr_flush;
+                        && fifo_wr_count == 5'd0 && empty_before && !fifo_wr_flush;
 
     // A stream reset restarts the page from word 0
     always_ff @(posedge clk or negedge rst_n) begin
