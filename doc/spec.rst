@@ -236,7 +236,7 @@ with arithmetic right shifts (rounding down) from ``LOOP_GAIN``:
     code word = CH_CODE + acc_d + (ed >>> KP_D)
 
 All sums wrap at 32 bits. ``CH_CARR``, ``CH_CODE`` and ``LOOP_GAIN`` are
-read at the service sample. When the loop is open, the words are set to the
+read in the frame of service sample + 3. When the loop is open, the words are set to the
 current ``CH_CARR`` and ``CH_CODE`` values and the integrators are left as
 they are. ``CH_PROMPT`` keeps the last IP and QP served.
 
@@ -365,9 +365,10 @@ segment index *q*, the phase index is
 
     P = ((b - 4) * q * STEP) mod 64
 
-with ``STEP`` = ``DOPPLER_STEP`` as it stands at sample 16,368 *M* + 1,023
-(the end of segment 0 of millisecond *M*); it applies to all 16 segments of
-*M*. The bin offset is (b - 4) x STEP x 250 Hz,
+with ``STEP`` = ``DOPPLER_STEP`` as it stands when the engine starts
+segment 0 of millisecond *M*, within 300 core cycles after sample 16,368
+*M* + 1,023; it applies to all 16 segments of *M*. A write that lands in
+that window may or may not apply to *M*. The bin offset is (b - 4) x STEP x 250 Hz,
 about the specular Doppler of the row. The rotation table holds
 C64[P] = round(128 cos(2 pi P / 64)) and S64[P] = C64[(P - 16) mod 64]. The
 quarter wave Q[0..16] below gives every entry by symmetry (C64[P] = Q[P] for

@@ -23,6 +23,7 @@ WORD_MASK      = 0xFFFF_FFFF
 PROMPT_DELAY   = 8
 LATE_DELAY     = 16
 SERVICE_DELAY  = 4
+SETTINGS_READ  = 3
 DECIDED_LIMIT  = 512
 
 # ---------------------------------------------------------------- array sizes
@@ -441,11 +442,11 @@ class CongaDdmModel:
                 if service >= run.stop:
                     break
 
-                gain = self.regs.value(LOOP_GAIN, service)
+                gain = self.regs.value(LOOP_GAIN, service + SETTINGS_READ)
                 bit, carrier_word, code_word = loop_filter(
                     sums, state, gain,
-                    self.regs.value(ch_carr(c), service),
-                    self.regs.value(ch_code(c), service), run.closed)
+                    self.regs.value(ch_carr(c), service + SETTINGS_READ),
+                    self.regs.value(ch_code(c), service + SETTINGS_READ), run.closed)
                 decided = min(decided + 1, DECIDED_LIMIT)
                 effect = service + SERVICE_DELAY
                 loop_events.append((effect, epoch % EPOCHS, bit, decided))

@@ -19,5 +19,7 @@ cases:
 model-check:
 	rm -rf $(MODEL_SCRATCH)
 	PYTHONDONTWRITEBYTECODE=1 $(MODEL_PYTHON) $(MODEL_DIR)/gen_cases.py --out $(MODEL_SCRATCH)
-	diff -r -q $(MODEL_CASES) $(MODEL_SCRATCH)
+	for case in $$(ls $(MODEL_SCRATCH)); do \
+	    diff -r -q $(MODEL_CASES)/$$case $(MODEL_SCRATCH)/$$case || exit 1; \
+	done
 	@echo "model-check: $(MODEL_CASES) matches the generator"
