@@ -48,11 +48,11 @@
                  "+test=case +case=offset_change +early",
                  "+test=case +case=closed_loop",
                  "+test=case +case=short_delay",
-                 "+test=reset_core +case=closed_loop",
+                 "+test=reset_core +case=closed_loop +gaps",
                  "+test=reset_pl +case=fullscale +follow",
-                 "+test=reset_ring +case=short_delay +looks=3",
+                 "+test=reset_ring +case=short_delay +looks=3 +gaps",
                  "+test=ring",
-                 "+test=resets_min +case=four_epochs +seed=3 +verilator+rand+reset+2",
+                 "+test=resets_min +case=four_epochs +follow +seed=3 +verilator+rand+reset+2",
                  "+test=front_end"]
   },
   "spec": "doc/spec.rst",

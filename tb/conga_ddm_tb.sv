@@ -896,7 +896,7 @@ module conga_ddm_tb;
     logic [31:0] status;
 
     load_case(case_name);
-    watchdog_ns = n_samples * 5.0 * core_period_ns + 3.0e6;
+    watchdog_ns = n_samples * 5.5 * core_period_ns + 3.0e6;
     reset_all();
     check_id();
     check_case_size();
@@ -940,12 +940,12 @@ module conga_ddm_tb;
       fail($sformatf("case %s has no whole page", case_name));
       finish_bench();
     end
-    watchdog_ns = 3.0 * n_samples * 5.0 * core_period_ns + 2.0e6;
+    watchdog_ns = 3.0 * n_samples * 5.5 * core_period_ns + 2.0e6;
 
     // ready held low through the reset, in DDM 1 of page 0
     apply_setup();
     start_traffic();
-    wait_words(ddm_words + 57, n_samples * 5.0 * core_period_ns, "page 0 before the first core reset");
+    wait_words(ddm_words + 57, n_samples * 5.5 * core_period_ns, "page 0 before the first core reset");
     ready_mode = READY_LOW;
     repeat (4) @(negedge clk_pl);
     stop_traffic();
@@ -963,7 +963,7 @@ module conga_ddm_tb;
     ready_mode = READY_RANDOM;
     apply_setup();
     start_traffic();
-    wait_words(2 * ddm_words + 100, n_samples * 5.0 * core_period_ns, "page 0 after the first core reset");
+    wait_words(2 * ddm_words + 100, n_samples * 5.5 * core_period_ns, "page 0 after the first core reset");
     ready_mode = READY_HIGH;
     stop_traffic();
     start_junk();
@@ -979,7 +979,7 @@ module conga_ddm_tb;
     ready_mode = READY_RANDOM;
     apply_setup();
     start_traffic();
-    wait_words(page_words, n_samples * 5.0 * core_period_ns, "page 0 after the second core reset");
+    wait_words(page_words, n_samples * 5.5 * core_period_ns, "page 0 after the second core reset");
     stop_traffic();
     note($sformatf("%0d cut words in all, page 0 delivered after each core reset", u_stream.cut_words));
   endtask
@@ -1007,7 +1007,7 @@ module conga_ddm_tb;
       fail($sformatf("case %s has fewer than three pages, so no page can be dropped", case_name));
       finish_bench();
     end
-    watchdog_ns = 1.5e6 + n_samples * 5.0 * core_period_ns;
+    watchdog_ns = 1.5e6 + n_samples * 5.5 * core_period_ns;
     if (follow)
       follow_copies();
     apply_setup();
@@ -1028,7 +1028,7 @@ module conga_ddm_tb;
     place = '{0, 1, 100, ddm_words - 1, ddm_words, 2 * ddm_words - 1, 2 * ddm_words + 109, page_words - 1};
     low   = '{1, 0, 0, 1, 0, 1, 0, 1};
     for (int i = 0; i < 8; i++) begin
-      wait_words(place[i], n_samples * 5.0 * core_period_ns, $sformatf("page 0 before stream reset %0d", i));
+      wait_words(place[i], n_samples * 5.5 * core_period_ns, $sformatf("page 0 before stream reset %0d", i));
       if (low[i]) begin
         ready_mode = READY_LOW;
         @(negedge clk_pl);
@@ -1199,7 +1199,7 @@ module conga_ddm_tb;
     int          trials;
 
     load_case(case_name);
-    watchdog_ns = n_samples * 5.0 * core_period_ns + 3.0e6;
+    watchdog_ns = n_samples * 5.5 * core_period_ns + 3.0e6;
     reset_all();
     check_id();
     check_case_size();
@@ -1265,8 +1265,8 @@ module conga_ddm_tb;
     logic [55:0] back;
     bit          complete;
     longint      start;
-    logic [31:0] data;
     logic [7:0]  rw_list [$];
+    logic [7:0]  unused [5] = '{8'h05, 8'h0e, 8'h43, 8'h50, 8'hff};
 
     watchdog_ns = 4.0e6;
     u_ring.idle_junk = 1;
@@ -1304,11 +1304,9 @@ module conga_ddm_tb;
       end
 
     // unused addresses keep nothing
-    for (int i = 0; i < 5; i++) begin
-      logic [7:0] address;
-      address = (i == 0) ? 8'h05 : (i == 1) ? 8'h0e : (i == 2) ? 8'h43 : (i == 3) ? 8'h50 : 8'hff;
-      u_ring.access(2'd1, 6'd0, address, 32'hffff_ffff, 8'h00, back, complete);
-      expect_reg(address, 32'h0, "unused address written");
+    foreach (unused[i]) begin
+      u_ring.access(2'd1, 6'd0, unused[i], 32'hffff_ffff, 8'h00, back, complete);
+      expect_reg(unused[i], 32'h0, "unused address written");
     end
 
     // RUN is set only
@@ -1431,8 +1429,10 @@ module conga_ddm_tb;
     int word;
 
     load_case(case_name);
-    watchdog_ns = 3.0 * n_samples * 5.0 * core_period_ns + 4.0e6;
+    watchdog_ns = 3.0 * n_samples * 5.5 * core_period_ns + 4.0e6;
     rng_state   = 32'h9e37_79b9 ^ seed;
+    if (follow)
+      follow_copies();
 
     // from a random start: clocks run with no reset, then all three at their minimum
     rst_core_n = 1'b1;
@@ -1467,7 +1467,7 @@ module conga_ddm_tb;
     start_traffic();
     for (int k = 0; k < 12; k++) begin
       word = 8 + pick(4);
-      wait_words(word, n_samples * 5.0 * core_period_ns, "page 0 before a minimum stream reset");
+      wait_words(word, n_samples * 5.5 * core_period_ns, "page 0 before a minimum stream reset");
       ready_mode = (k >= 9) ? READY_LOW : READY_HIGH;
       repeat (k) @(posedge clk_core);
       #1.0;
@@ -1499,7 +1499,7 @@ module conga_ddm_tb;
     apply_setup();
     start_traffic();
     word = page_words - 1 - pick(ddm_words - 1);
-    wait_words(word, n_samples * 5.0 * core_period_ns, "page 0 after the minimum core reset");
+    wait_words(word, n_samples * 5.5 * core_period_ns, "page 0 after the minimum core reset");
     stop_traffic();
     repeat (pick(8)) @(posedge clk_core);
     #1.0;
@@ -1662,6 +1662,7 @@ module conga_ddm_tb;
     void'($value$plusargs("looks=%d", looks));
     follow = $test$plusargs("follow");
     early  = $test$plusargs("early");
+    u_fe.late = $test$plusargs("gaps");
     rng_state = rng_state ^ (seed * 32'h0100_0193);
 
     if (test_name != "resets_min") begin
@@ -1671,6 +1672,7 @@ module conga_ddm_tb;
     end
     note($sformatf("core clock %0.3f ns, case %s, seed %0d", core_period_ns, case_name, seed));
 
+    watchdog_ns = 20.0e6;
     case (test_name)
       "workload":     test_case(1);
       "case":         test_case(0);

@@ -53,14 +53,20 @@ module fe_driver (
   endtask
 
   // ------------------------------------------------------------------ case samples
-  // Samples first to first + count - 1, one every gap cycles.
+  // Samples first to first + count - 1, one every gap cycles. With late set,
+  // about one sample in eight comes one to three cycles later.
+  bit late = 0;
+
   task automatic play(input int first, input int count, input int gap);
     busy = 1;
     @(negedge clk_core);
     for (int s = first; s < first + count; s++) begin
       if (abort)
         break;
-      send(samples[s], gap, 4'b0000, 8'h00);
+      if (late && $urandom_range(0, 7) == 0)
+        send(samples[s], gap + $urandom_range(1, 3), 4'b0000, 8'h00);
+      else
+        send(samples[s], gap, 4'b0000, 8'h00);
       sent = s + 1;
     end
     busy = 0;
