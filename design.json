@@ -49,10 +49,10 @@
                  "+test=case +case=closed_loop",
                  "+test=case +case=short_delay",
                  "+test=reset_core +case=closed_loop +gaps",
-                 "+test=reset_pl +case=fullscale +follow",
+                 "+test=reset_pl +case=four_epochs +follow",
                  "+test=reset_ring +case=short_delay +looks=3 +gaps",
                  "+test=ring",
-                 "+test=resets_min +case=four_epochs +follow +seed=3 +verilator+rand+reset+2",
+                 "+test=resets_min +case=fullscale +seed=3 +verilator+rand+reset+2",
                  "+test=front_end"]
   },
   "spec": "doc/spec.rst",
