@@ -261,6 +261,13 @@ def case_fullscale():
         scene.write(ch_phase(c), int(scene.rng.integers(0, CHIPS)) << 22)
         scene.write(ch_ctrl(c), ((prns[c] - 1) << 8) | 1)
 
+    # Channel 1 is a copy of channel 0 for row 0, so that row 0 follows a
+    # channel other than 0 and rows 1 to 3 follow channel 0.
+    scene.write(ch_carr(1), carr0)
+    scene.write(ch_code(1), NOMINAL_CODE)
+    scene.write(ch_phase(1), 0)
+    scene.write(ch_ctrl(1), ((prns[0] - 1) << 8) | 1)
+
     early_chip = (s * NOMINAL_CODE >> 32) % CHIPS
     epoch = (s * NOMINAL_CODE >> 32) // CHIPS
     bits = np.array([0, 0, 1, 1, 1])
@@ -271,11 +278,15 @@ def case_fullscale():
     zen_q = 3 * prompt * np.sign(S8[p])
 
     # Rows 1 to 3 trail row 0 by five taps each, so each row peaks at its
-    # own tap (20, 15, 10, 5) on the same nadir samples.
+    # own tap (20, 15, 10, 5) on the same nadir samples. Each offset carries
+    # a small fraction, so every row borrows from the channel fraction one
+    # sample in 16 and stays a shifted copy of row 0.
     doppler = carrier_word(-2125.0)
     peak = 20
+    fractions = (0x0008, 0x0001, 0x0040, 0x0200)
     for r in range(4):
-        scene.replica(r, 0, delay_word((300 << 32) + (5 * r << 30)), doppler)
+        offset = (300 << 32) + (5 * r << 30) + (fractions[r] << 16)
+        scene.replica(r, int(r == 0), delay_word(offset), doppler)
     first = pack_samples(value_code(zen_i), value_code(zen_q), 0, 0)
     replica0 = model.CongaDdmModel(scene.setup + [(CONTROL, 1)], [], first).replicas()[0]
     delayed = np.concatenate([np.ones(4 * peak, dtype=np.int64), replica0[:-4 * peak]])
@@ -336,21 +347,23 @@ def case_offset_change():
     offset = (channel_phase - target) % model.PHASE_MODULUS
     delays[2] = delay_word(offset & ~0xFFFF)
 
-    for r in range(4):
-        scene.replica(r, r, delays[r], dopplers[r])
-        scene.reflections.append(reflection_for(txs[r], delays[r], 10, dopplers[r],
+    # Replicas 0 and 3 follow channels 3 and 0
+    for r, c in enumerate((3, 1, 2, 0)):
+        scene.replica(r, c, delays[c], dopplers[c])
+        scene.reflections.append(reflection_for(txs[c], delays[c], 10, dopplers[c],
                                                 0.35, scene.rng))
-    new_delay3 = replica_delay(21, 333, 0x4000)
-    scene.reflections.append(reflection_for(txs[5], new_delay3, 14, dopplers[5],
+    new_delay0 = replica_delay(21, 333, 0x4000)
+    scene.reflections.append(reflection_for(txs[5], new_delay0, 14, dopplers[5],
                                             0.35, scene.rng))
 
-    # Millisecond 0: offset of replica 0 (mid-page), replica 2 across an
-    # epoch, then channel change of replica 3 and the look count
-    scene.event(4000, rep_delay(0), delays[0] + (3 << 16) + 0x4000)
+    # Millisecond 0: offset of replica 3 (mid-page), replica 2 across an
+    # epoch, then channel change of replica 0 and the look count. The new
+    # offset of replica 0 must wait past the boundary of millisecond 1.
+    scene.event(4000, rep_delay(3), delays[0] + (3 << 16) + 0x4000)
     scene.event(6000, rep_delay(2), delay_word(model.delay_offset(delays[2]) - (1 << 32)))
-    scene.event(8000, rep_sel(3), 5)
-    scene.event(8500, rep_delay(3), new_delay3)
-    scene.event(9000, rep_doppler(3), dopplers[5])
+    scene.event(8000, rep_sel(0), 5)
+    scene.event(8500, rep_delay(0), new_delay0)
+    scene.event(9000, rep_doppler(0), dopplers[5])
     scene.event(11000, LOOKS, 1)
 
     # Millisecond 1: offset and Doppler of replica 1, due at the page start
@@ -447,10 +460,10 @@ def check_offset_change(result):
     n = take_at(r2, MS_SAMPLES)
     expect(n is not None and r2[n].epoch != r2[n - 1].epoch and r2[n].bit != r2[n - 1].bit,
            "offset_change replica 2 does not cross an epoch with a new bit")
-    n = take_at(r0, MS_SAMPLES)
-    expect(n is not None and r0[n].epoch == r0[n - 1].epoch and r0[n].bit != r0[n - 1].bit,
-           "offset_change replica 0 jump takes no new bit")
-    expect(take_at(r3, MS_SAMPLES) is None and take_at(r3, 2 * MS_SAMPLES) is not None,
+    n = take_at(r3, MS_SAMPLES)
+    expect(n is not None and r3[n].epoch == r3[n - 1].epoch and r3[n].bit != r3[n - 1].bit,
+           "offset_change replica 3 jump takes no new bit")
+    expect(take_at(r0, MS_SAMPLES) is None and take_at(r0, 2 * MS_SAMPLES) is not None,
            "offset_change channel change not at the page start")
 
 
