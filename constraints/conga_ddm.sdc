@@ -61,10 +61,12 @@ set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
 # ---------------------------------------------------------------- SRAM macros
-# The macros have a typical view only, so their own delays carry twice the
-# derate of the standard cells.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_*]
-set_timing_derate -cell_delay -late  1.10 [get_lib_cells */sky130_sram_*]
+# The macros have a typical view only. Their delays are derated, late and
+# early in every corner, by about the ratio of a flop's clock-to-output arc
+# between the corners and typical (dfxtp_1 mid-table: 2.08 to 2.18 at ss,
+# 0.67 at ff), as the specification sets. Sign-off asks only 10%.
+set_timing_derate -cell_delay -early 0.64 [get_lib_cells */sky130_sram_*]
+set_timing_derate -cell_delay -late  2.11 [get_lib_cells */sky130_sram_*]
 
 # The kit's 0.04 ns limit on the SRAM address and mask pins lies at the edge
 # of the macro's own tables and no cell meets it. Sign-off holds those pins to

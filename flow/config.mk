@@ -85,7 +85,9 @@ export MAX_ROUTING_LAYER     = met4
 export FASTROUTE_TCL         = $(PROJECT_ROOT)/flow/fastroute.tcl
 
 # ---------------------------------------------------------------- placement
-export PLACE_DENSITY          = 0.55
+# A denser placement shortens the half-period SRAM read paths, which cross
+# from the macro faces into the channels (0.34 ns of ss slack at placement).
+export PLACE_DENSITY          = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 0
 export HOLD_SLACK_MARGIN      = 0.02
@@ -100,5 +102,6 @@ export DONT_BUFFER_PORTS     = 1
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/pre_global_place.tcl
 export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/supply_connect.tcl
 export PRE_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/cell_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_detail_place.tcl
 
 export SKIP_REPORT_METRICS = 0

@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     SRAM_VIEW_DIR=$(SRAM_VIEW_DIR) \
     RTL_FILES="$(addprefix $(PROJECT_ROOT)/,$(rtl_files))"
 
-.PHONY: sram-views synth floorplan gpl place flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault ci-flow
+.PHONY: sram-views synth floorplan gpl place place-repair flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow
 
 # ---------------------------------------------------------------- SRAM views
 $(SRAM_VIEW_DIR)/.done: $(FLOW_DIR)/sram_views.tcl
@@ -57,6 +57,10 @@ gpl: sram-views
 place: sram-views
 	$(ORFS) place
 
+# Setup repair on the placed design, before the clock tree (ORFS 3_6)
+place-repair: sram-views
+	$(ORFS) $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+
 # Restart one stage from the database before it, for example
 # make flow-redo STAGE=2_1_floorplan
 flow-redo: sram-views
@@ -71,7 +75,7 @@ flow-clean:
 # rows. The fault cases must each make the check fail on the rules listed
 # in their expect file.
 CHECK_STAGE ?= placed
-CHECK_PLACED ?= $(FLOW_RESULTS)/$(if $(filter gpl,$(CHECK_STAGE)),3_3_place_gp.odb,3_place.odb)
+CHECK_PLACED ?= $(FLOW_RESULTS)/$(if $(filter gpl,$(CHECK_STAGE)),3_3_place_gp.odb,$(if $(filter repaired,$(CHECK_STAGE)),3_6_place_repair_timing.odb,3_place.odb))
 CHECK_ENV = CHECK_PLACED=$(CHECK_PLACED) \
     CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_1_floorplan.odb \
     CHECK_STAGE=$(CHECK_STAGE)
@@ -118,6 +122,28 @@ check-constraints-fault:
 	fi; \
 	grep -q "^FAIL sdc" $$log || { echo "FAULT CASE sdc_unmatched: no failure of 'sdc' ($$log)"; exit 1; }; \
 	echo "FAULT CASE sdc_unmatched: failed as expected on sdc"
+
+# ---------------------------------------------------------------- reports
+# Placed timing at each corner alone, ideal clocks and estimated wires.
+SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    $(wildcard $(SRAM_VIEW_DIR)/*.lib)
+FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+    $(wildcard $(SRAM_VIEW_DIR)/*.lib)
+REPORT_MODE ?= func
+
+report-placed:
+	mkdir -p $(FLOW_REPORTS)
+	PROJECT_ROOT=$(PROJECT_ROOT) REPORT_DB=$(CHECK_PLACED) REPORT_MODE=$(REPORT_MODE) REPORT_LIBS="$(SLOW_LIBS)" \
+	    $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/report_placed_timing.tcl > $(FLOW_REPORTS)/placed_$(REPORT_MODE)_ss.txt 2>&1
+	PROJECT_ROOT=$(PROJECT_ROOT) REPORT_DB=$(CHECK_PLACED) REPORT_MODE=$(REPORT_MODE) REPORT_LIBS="$(FAST_LIBS)" \
+	    $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/report_placed_timing.tcl > $(FLOW_REPORTS)/placed_$(REPORT_MODE)_ff.txt 2>&1
+	grep -h "^summary\|^worst\|^tns\|^sram" $(FLOW_REPORTS)/placed_$(REPORT_MODE)_ss.txt $(FLOW_REPORTS)/placed_$(REPORT_MODE)_ff.txt
+
+placement-image:
+	mkdir -p $(FLOW_REPORTS)
+	IMAGE_DB=$(CHECK_PLACED) IMAGE_BOXES=$(FLOW_REPORTS)/placement_boxes.txt \
+	    $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/placement_boxes.tcl > /dev/null
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_image.py $(FLOW_REPORTS)/placement_boxes.txt $(FLOW_REPORTS)/placement.png
 
 ci-flow:
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) RTL_LIST=$(RTL_LIST) $(FLOW_DIR)/ci_flow.sh

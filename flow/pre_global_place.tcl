@@ -5,7 +5,7 @@
 # scan_en, the resets and the tie nets reach thousands of pins. The timing-
 # driven placer's repair builds a Steiner tree of such a net for every buffer
 # it adds, and it removes all buffers first, so global placement runs without
-# timing and these nets are buffered here by gain, which needs no placement.
+# timing, and these nets are buffered here by gain, which needs no placement.
 # repair_design in the resize step then works on a buffered netlist.
 
 set_dont_use $::env(DONT_USE_CELLS)
@@ -13,7 +13,7 @@ remove_buffers
 
 set count [llength [[ord::get_db_block] getInsts]]
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
-repair_design -pre_placement -buffer_gain 4.0
+repair_design -pre_placement
 puts "pre_global_place: [expr {[llength [[ord::get_db_block] getInsts]] - $count}] port and fanout buffers"
 
 global_connect

@@ -323,8 +323,9 @@ dict for {role inst} $macros {
 }
 result [expr {![llength $bad_halos]}] "halo blockages" [expr {[llength $bad_halos] ? "not covered: $bad_halos" : "every halo covered"}]
 
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 set intruders {}
-foreach inst [$block getInsts] {
+foreach inst [expr {$stage eq "gpl" ? {} : [$block getInsts]}] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$inst isPlaced] || [string match *tapvpwrvgnd* [$master getName]]} {
         continue
@@ -337,8 +338,12 @@ foreach inst [$block getInsts] {
         }
     }
 }
-result [expr {![llength $intruders]}] "halo cells" \
-    [expr {[llength $intruders] ? "[llength $intruders] cells, first [lrange $intruders 0 2]" : "no cell in a halo"}]
+if {$stage eq "gpl"} {
+    puts "info halo cells not judged: cells are not legalized before detailed placement"
+} else {
+    result [expr {![llength $intruders]}] "halo cells" \
+        [expr {[llength $intruders] ? "[llength $intruders] cells, first [lrange $intruders 0 2]" : "no cell in a halo"}]
+}
 
 # ============================================================================
 # Pins
@@ -593,7 +598,6 @@ result [expr {![llength $open]}] "supply pins" \
 
 # After global placement the cells are not yet on rows, so only the grid and
 # the fixed instances (macros, taps) can be checked.
-set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 set grid_options [expr {$stage eq "gpl" ? "-floorplanning" : ""}]
 foreach net {VDD VSS} {
     set ok [expr {![catch {check_power_grid -net $net {*}$grid_options} message]}]
