@@ -147,3 +147,10 @@ placement-image:
 
 ci-flow:
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) RTL_LIST=$(RTL_LIST) $(FLOW_DIR)/ci_flow.sh
+
+# ---------------------------------------------------------------- trial route
+# Clock tree and global route of the placed design, for the macro-pin and
+# congestion check of the trial. The project's own clock-tree hook comes
+# with the first full pass.
+grt: sram-views
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
