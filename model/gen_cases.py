@@ -25,6 +25,7 @@ from conga_ddm_model import (  # noqa: E402
 SAMPLE_RATE   = 16.368e6
 L1_FREQUENCY  = 1575.42e6
 NOMINAL_CODE  = 1 << 28
+FAST_CODE     = 0xFFF0_0000
 EPOCH_BIAS    = 64
 BIT_EPOCHS    = 20
 MAX_EPOCHS    = 256
@@ -323,7 +324,7 @@ def case_four_epochs():
 
 def case_offset_change():
     """Offset changes at millisecond boundaries, a channel change at a page start."""
-    scene = Scene(seed=404, count=pages_length(3))
+    scene = Scene(seed=404, count=pages_length(5))
     txs = sky(scene, pick_prns(scene.rng))
 
     # Channels 0 and 2 decide bit 1 from their first dump on, so a jump
@@ -331,14 +332,22 @@ def case_offset_change():
     for tx in (txs[0], txs[2]):
         tx.carrier_phase = math.pi + 0.2
         tx.bits[:] = 0
+
+    # Channel 7 runs at about one chip a sample and decides 16 epochs a
+    # millisecond, so the bit-buffer rows of replica 1 pass 64 in
+    # millisecond 4 while the other channels are near epoch 4.
+    txs[7].code_word = FAST_CODE
+    txs[7].bits = scene.rng.integers(0, 2, MAX_EPOCHS)
+    txs[7].bit_epochs = 1
+
     scene.write(LOOKS, 2)
     scene.write(DOPPLER_STEP, 2)
     for c, tx in enumerate(txs):
         scene.channel(c, tx)
 
     dopplers = [specular_doppler(scene, tx) for tx in txs]
-    delays = [replica_delay(5, 220, 0x2000), replica_delay(12, 610, 0x9000),
-              None, replica_delay(30, 45, 0xC000)]
+    delays = [replica_delay(5, 220, 0x2000), None, None, replica_delay(30, 45, 0xC000),
+              None, None, None, replica_delay(2, 610, 0x9000)]
 
     # Replica 2 sits half a chip before its epoch at the boundary of
     # millisecond 1, so the one-chip change below jumps it into the next epoch.
@@ -347,8 +356,8 @@ def case_offset_change():
     offset = (channel_phase - target) % model.PHASE_MODULUS
     delays[2] = delay_word(offset & ~0xFFFF)
 
-    # Replicas 0 and 3 follow channels 3 and 0
-    for r, c in enumerate((3, 1, 2, 0)):
+    # Replicas 0, 1 and 3 follow channels 3, 7 and 0
+    for r, c in enumerate((3, 7, 2, 0)):
         scene.replica(r, c, delays[c], dopplers[c])
         scene.reflections.append(reflection_for(txs[c], delays[c], 10, dopplers[c],
                                                 0.35, scene.rng))
@@ -366,9 +375,10 @@ def case_offset_change():
     scene.event(9000, rep_doppler(0), dopplers[5])
     scene.event(11000, LOOKS, 1)
 
-    # Millisecond 1: offset and Doppler of replica 1, due at the page start
-    scene.event(MS_SAMPLES + 5000, rep_delay(1), delays[1] + (2 << 16))
-    scene.event(MS_SAMPLES + 7000, rep_doppler(1), (dopplers[1] + carrier_word(250)) & WORD_MASK)
+    # Millisecond 1: offset and Doppler of replica 1, due at the page start.
+    # Eight chips move the peak by two taps on channel 7.
+    scene.event(MS_SAMPLES + 5000, rep_delay(1), delays[7] + (8 << 16))
+    scene.event(MS_SAMPLES + 7000, rep_doppler(1), (dopplers[7] + carrier_word(250)) & WORD_MASK)
     return scene, scene.packed()
 
 
@@ -465,6 +475,9 @@ def check_offset_change(result):
            "offset_change replica 3 jump takes no new bit")
     expect(take_at(r0, MS_SAMPLES) is None and take_at(r0, 2 * MS_SAMPLES) is not None,
            "offset_change channel change not at the page start")
+    rows = {t.epoch for t in result.takes[1] if t.decided and t.sample < 5 * MS_SAMPLES}
+    expect(len(rows & set(range(64, 128))) >= 8 and len(rows & set(range(4, 64))) >= 8,
+           "offset_change replica 1 reads too few decided rows past 4 and past 64")
 
 
 def check_closed_loop(result):
