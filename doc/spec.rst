@@ -399,19 +399,20 @@ between the two coherent banks. Transmitter *r* uses bank *r* mod 2 at
 address {*r* div 2, tap, bin}. The four segment words of a tap are read once
 and held for its 32 updates.
 
-The coherent update is a two-cycle ring on port 0 of its bank: the read at
-edge *n* returns data after the falling edge, the sum is formed in the same
-half cycle and registered at edge *n* + 1, and the word is written at edge
+The coherent update is a two-cycle ring on port 0 of its bank. The word read
+at edge *n* arrives after the falling edge and is captured at edge *n* + 1
+with no logic in front of the register. The sum is formed in the next cycle
+from the captured word and the rotated segment, and it is written at edge
 *n* + 2. The next read of that bank is at edge *n* + 3, so one address is in
 flight per bank and the two banks give two updates every three cycles, 1,152
 cycles a segment at 24 taps (1,344 at 28).
 
 In segment index 0 the word read is the finished one-millisecond sum of the
-previous millisecond. It is handed to the power stage and the rotated
-segment is written alone. In the first millisecond after a core reset there
-is no finished sum: segment 0 is written alone and nothing is handed on. In
-the other segments the rotated segment is added to the word read (16-bit
-sums, two's complement).
+previous millisecond. It is handed to the power stage from the capture
+register, and the rotated segment is written alone. In the first millisecond
+after a core reset there is no finished sum: segment 0 is written alone and
+nothing is handed on. In the other segments the rotated segment is added to
+the word read (16-bit sums, two's complement).
 
 The engine measures the cycles from the first segment-buffer read of each
 segment to its last coherent write and keeps the largest in

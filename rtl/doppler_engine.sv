@@ -305,17 +305,11 @@ module doppler_engine #(
     // Coherent ring
     // ------------------------------------------------------------------------
 
-    // Read at the edge after the feed stage, add in the half cycle after the
-    // falling edge, write two edges after the read. The address stays in the
-    // port register from the read to the write.
+    // Read at the edge after the feed stage, capture at the next edge and
+    // write two edges after the read. The address stays in the port register
+    // from the read to the write.
 
     for (genvar b = 0; b < 2; b++) begin : g_bank
-        logic [15:0] old_i;
-        logic [15:0] old_q;
-
-        assign old_i = accumulate ? coh_rdata[b][31:16] : 16'd0;
-        assign old_q = accumulate ? coh_rdata[b][15:0] : 16'd0;
-
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 coh_en[b]    <= 1'b0;
@@ -330,21 +324,45 @@ module doppler_engine #(
             if (feed_valid[b]) begin
                 coh_addr[b] <= feed_addr;
             end
-            coh_wdata[b] <= {old_i + rot_i, old_q + rot_q};
         end
     end
+
+    // Read data comes late in its cycle, so it is captured with no logic in
+    // front and added in the next cycle.
+    logic [1:0][31:0] coh_word;
+    logic [15:0]      addend_i;
+    logic [15:0]      addend_q;
+
+    always_ff @(posedge clk) begin
+        coh_word <= coh_rdata;
+        addend_i <= rot_i;
+        addend_q <= rot_q;
+    end
+
+    // Word of the bank being written
+    logic [31:0] current;
+    logic [15:0] old_i;
+    logic [15:0] old_q;
+
+    assign current = coh_word[coh_write[1]];
+    assign old_i   = accumulate ? current[31:16] : 16'd0;
+    assign old_q   = accumulate ? current[15:0] : 16'd0;
+
+    // Both banks are given the sum, and only the bank written stores it
+    assign coh_wdata[0] = {old_i + addend_i, old_q + addend_q};
+    assign coh_wdata[1] = coh_wdata[0];
 
     // ------------------------------------------------------------------------
     // Hand-off of the finished millisecond
     // ------------------------------------------------------------------------
 
-    logic        hand_bank;
-    logic [8:0]  hand_addr;
-    logic [31:0] hand_word;
+    // The word is taken from the capture register, so it goes out in the
+    // cycle of the write
+    logic       hand_bank;
+    logic [8:0] hand_addr;
 
     assign hand_bank = rot_valid[1];
     assign hand_addr = coh_addr[hand_bank];
-    assign hand_word = coh_rdata[hand_bank];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -358,9 +376,10 @@ module doppler_engine #(
         hand_row <= {hand_addr[8], hand_bank};
         hand_tap <= hand_addr[7:3];
         hand_bin <= hand_addr[2:0];
-        hand_i   <= hand_word[31:16];
-        hand_q   <= hand_word[15:0];
     end
+
+    assign hand_i = current[31:16];
+    assign hand_q = current[15:0];
 
     // ------------------------------------------------------------------------
     // Segment time

@@ -183,10 +183,30 @@ module power_stage #(
             end else if (drain_here) begin
                 ddm_addr[b] <= drain_rd_addr;
             end
-            ddm_wdata[b] <= (power_first ? 32'd0 : ddm_rdata[b]) + 32'(power);
         end
     end
 
     assign drain_rd_grant = drain_rd_en && !bank_busy[drain_rd_bank];
+
+    // Read words are captured with no logic in front, because they arrive
+    // after the falling edge, and added in the next cycle. Drain reads are
+    // captured too and never used here.
+    logic [3:0][31:0] ddm_word;
+    logic [22:0]      addend;
+    logic             addend_first;
+    logic [1:0]       addend_row;
+
+    always_ff @(posedge clk) begin
+        ddm_word     <= ddm_rdata;
+        addend       <= power;
+        addend_first <= power_first;
+        addend_row   <= power_row;
+    end
+
+    // Every bank is given the sum, and only the bank written stores it
+    logic [31:0] old;
+
+    assign old       = addend_first ? 32'd0 : ddm_word[addend_row];
+    assign ddm_wdata = {4{old + 32'(addend)}};
 
 endmodule
