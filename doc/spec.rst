@@ -31,7 +31,7 @@ The block has one size parameter.
 =============  =======  ========  =========================================
 Parameter      Default  Range     Meaning
 =============  =======  ========  =========================================
-``NUM_TAPS``   24       16 to 28  Delay taps per transmitter, 4 samples apart
+``NUM_TAPS``   16       16 to 28  Delay taps per transmitter, 4 samples apart
 =============  =======  ========  =========================================
 
 1.2 Data flow
@@ -393,7 +393,7 @@ Because \|C64\| + \|S64\| <= 182, \|rI\| and \|rQ\| are at most
 6.3 Coherent ring
 -----------------
 
-For each segment the engine makes 768 updates at 24 taps (``NUM_TAPS`` x 8
+For each segment the engine makes 512 updates at 16 taps (``NUM_TAPS`` x 8
 x 4), in the order tap, bin, transmitter, so consecutive updates alternate
 between the two coherent banks. Transmitter *r* uses bank *r* mod 2 at
 address {*r* div 2, tap, bin}. The four segment words of a tap are read once
@@ -404,8 +404,8 @@ at edge *n* arrives after the falling edge and is captured at edge *n* + 1
 with no logic in front of the register. The sum is formed in the next cycle
 from the captured word and the rotated segment, and it is written at edge
 *n* + 2. The next read of that bank is at edge *n* + 3, so one address is in
-flight per bank and the two banks give two updates every three cycles, 1,152
-cycles a segment at 24 taps (1,344 at 28).
+flight per bank and the two banks give two updates every three cycles, 768
+cycles a segment at 16 taps (1,344 at 28).
 
 In segment index 0 the word read is the finished one-millisecond sum of the
 previous millisecond. It is handed to the power stage from the capture
@@ -545,14 +545,14 @@ Instance      Macro                                   Use
 ``u_ddm0-3``  ``sky130_sram_2kbyte_1rw1r_32x512_8``   DDM pages, one a row
 ============  ======================================  =====================
 
-The port-0 load per segment (5,115 cycles) at 24 taps is given below.
+The port-0 load per segment (5,115 cycles) at 16 taps is given below.
 
 ==================  ====================================  =================
 Macro               Accesses                              Cycles busy
 ==================  ====================================  =================
-Segment buffer      96 writes, 96 reads                   192
-Each coherent bank  384 read-add-writes                   1,152
-Each DDM bank       192 read-add-writes in segment 0      576, and drain
+Segment buffer      64 writes, 64 reads                   128
+Each coherent bank  256 read-add-writes                   768
+Each DDM bank       128 read-add-writes in segment 0      384, and drain
 Bit buffer          8 read-modify-writes a millisecond    2 of every frame
 ==================  ====================================  =================
 

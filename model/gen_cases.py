@@ -21,6 +21,9 @@ from conga_ddm_model import (  # noqa: E402
     ch_ctrl, ch_carr, ch_code, ch_phase, rep_sel, rep_delay, rep_doppler,
 )
 
+# ---------------------------------------------------------------- design
+NUM_TAPS      = 16
+
 # ---------------------------------------------------------------- front end
 SAMPLE_RATE   = 16.368e6
 L1_FREQUENCY  = 1575.42e6
@@ -234,7 +237,7 @@ def case_workload():
                                    int(scene.rng.integers(0, 1 << 16)))
         doppler_word = specular_doppler(scene, tx)
         scene.replica(r, r, delay_word, doppler_word)
-        peak = int(scene.rng.integers(4, 20))
+        peak = int(scene.rng.integers(4, NUM_TAPS - 4))
         scene.reflections.append(reflection_for(tx, delay_word, peak, doppler_word,
                                                 0.35, scene.rng))
     return scene, scene.packed()
@@ -279,11 +282,11 @@ def case_fullscale():
     zen_q = 3 * prompt * np.sign(S8[p])
 
     # Rows 1 to 3 trail row 0 by five taps each, so each row peaks at its
-    # own tap (20, 15, 10, 5) on the same nadir samples. Each offset carries
+    # own tap (15, 10, 5, 0) on the same nadir samples. Each offset carries
     # a small fraction, so every row borrows from the channel fraction one
     # sample in 16 and stays a shifted copy of row 0.
     doppler = carrier_word(-2125.0)
-    peak = 20
+    peak = NUM_TAPS - 1
     fractions = (0x0008, 0x0001, 0x0040, 0x0200)
     for r in range(4):
         offset = (300 << 32) + (5 * r << 30) + (fractions[r] << 16)
@@ -451,6 +454,17 @@ def take_at(takes, sample):
     return found[0] if found else None
 
 
+def check_workload(result):
+    # A peak 3 taps or more inside each end of the row keeps its whole
+    # correlation triangle, one chip either side, in the DDM.
+    for ms, (coh_i, coh_q) in sorted(result.coherent.items()):
+        power = model.bin_power(coh_i, coh_q).max(axis=2)
+        for r in range(4):
+            peak = int(np.argmax(power[r]))
+            expect(3 <= peak <= NUM_TAPS - 4 and power[r, peak] > 10 * np.median(power[r]),
+                   f"workload row {r} peaks at tap {peak} in millisecond {ms}")
+
+
 def check_fullscale(result):
     prompts = [d.sums[2] for d in result.dumps if d.channel == 0]
     expect(prompts == [196512, 196416, -196416], f"fullscale prompt sums {prompts}")
@@ -493,6 +507,7 @@ def check_short_delay(result):
 
 
 PURPOSES = {
+    "workload": check_workload,
     "fullscale": check_fullscale,
     "four_epochs": check_four_epochs,
     "offset_change": check_offset_change,
@@ -536,7 +551,7 @@ def write_lines(path, lines):
 def write_case(folder, scene, samples):
     setup = scene.setup + [(CONTROL, 1)]
     events = scene.events
-    result = model.CongaDdmModel(setup, events, samples).run()
+    result = model.CongaDdmModel(setup, events, samples, num_taps=NUM_TAPS).run()
     if result.hazards:
         raise RuntimeError(f"{folder.name}: " + "; ".join(result.hazards))
     if folder.name in PURPOSES:
@@ -570,6 +585,9 @@ def write_readme(out):
         "``make cases`` (``python3 model/gen_cases.py --out tests/cases``) and",
         "compared with the committed files by ``make model-check``. The file",
         "format and the cases are described in ``model/README.rst``.",
+        "",
+        f"The cases are built for ``NUM_TAPS`` = {NUM_TAPS}, which must equal the",
+        "default of ``rtl/conga_ddm.sv``.",
         "",
     ]
     write_lines(out / "README.rst", lines)

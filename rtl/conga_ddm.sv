@@ -3,7 +3,7 @@
 // ============================================================================
 
 module conga_ddm #(
-    parameter int NUM_TAPS = 24
+    parameter int NUM_TAPS = 16
 ) (
     // West: core clock, front end
     input  logic        clk_core,
