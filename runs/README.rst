@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. The record named in
+the last column gives the cause, the fix and the report lines. Figures
+through an SRAM are estimates (typical-only views).
+
+=========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
+Run        RTL       Stage       WNS ss     TNS ss    Hold ss/ff   Overflow  DRC    Cell area   Record
+=========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
+1          first     placed      -5.72 ns   -1,755    +0.36/+0.08  not run   --     --          trial_place.rst
+2          c0e73f0   placed      -4.12 ns   -140.0    +0.36/+0.08  not run   --     --          trial_place.rst
+3          c0e73f0   placed      -1.11 ns   -28.8     +0.35/+0.07  not run   --     --          trial_place.rst
+4          c0e73f0   placed      -0.77 ns   -26.3     +0.36/+0.08  not run   --     --          trial_place.rst
+5 (base)   c0e73f0   placed      -0.81 ns   -12.4     +0.36/+0.08  not run   --     0.955 mm2   trial_place.rst
+5 (base)   c0e73f0   global rt.  --         --        --           stopped   --     --          taps16_place.rst
+t16        a3a39a3   placed      +0.018 ns  0         +0.37/+0.08  not run   --     0.870 mm2   taps16_place.rst
+=========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
+
+Cell area is standard-cell area with taps and repair buffers, from the
+floorplan check's utilization of the free core area.
