@@ -89,8 +89,9 @@ not yet written or not yet passing is marked open in section 3.
      - The half-cycle SRAM read budget assumed a 0.1 ns setup; a scan flop
        takes about 0.5 ns at ss and the split clock branches cost 0.25 ns.
      - Minor
-     - The budget is restated (spec 13).
-     - Placed timing of the read paths, trial run record
+     - The budget is restated (spec 13), and the rings capture the read
+       word before the add (spec 6.3).
+     - Placed timing of the read paths, ``runs/taps16_place.rst``
    * - DR-10
      - Tap *k* switches 4k samples after the row head, so a model that
        switches all taps at once disagrees with the RTL.
@@ -155,8 +156,8 @@ its outcome for the design as specified here.
      - Serious
      - The macros are derated by the standard cells' own typical-to-corner
        delay ratio, measured on the flip-flop's clock-to-output arc: 2.11
-       late (ss) and 0.64 early (ff) (spec 13).
-     - Placed timing of the read paths at ss, trial run record
+       late (ss) and 0.64 early (ff) (spec 13), in the SDC.
+     - Placed timing of the read paths at ss, ``runs/taps16_place.rst``
 
 3. Open items
 =============

@@ -759,6 +759,12 @@ below; the trial's placed timing sets the final values, and the skew
 schedule table generated from the routed design gives each achieved
 latency.
 
+Note that the rings capture each read word before adding (section 6.3), so
+the trial placement at 16 taps shows 1.0 ns or more on every SRAM read path
+at ss and only 0.02 ns on the write-data path of ``u_coh0``. An early clock on
+the coherent banks would break their write paths, so their offsets are
+replanned from the placed paths together with the clock tree.
+
 ==================================  ==========  ==========  ====================
 Sinks                               Plan ss     Plan ff     Cause
 ==================================  ==========  ==========  ====================
