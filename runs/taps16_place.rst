@@ -75,6 +75,10 @@ The report at ss, ``func``, from ``placed_func_ss.txt``::
     sram write u_ddm0/u_macro       slack   2.561 ns
     sram read  u_segbuf/u_macro     slack   2.810 ns
 
+The west ports keep their margin at ss: 2.65 ns on the worst input
+(``fe_zen_i[1]`` to its pin register) and 2.61 ns on the worst output
+(``fe_nad_gain[2]``).
+
 The worst path now ends at the write-data pins of ``u_coh0``
 (``u_coh0/u_macro/din0[14]``, 0.018 ns), and the read paths have 1.0 ns or
 more. This reverses the premise of the planned skew schedule, which gives
