@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/conga_ddm.toml
 JOBS    ?= 4
 
-.PHONY: ci bench mutants lock early signoff-quick
+.PHONY: ci ci-signoff bench mutants lock early
 
 include flow/flow.mk
 -include model/model.mk
@@ -26,6 +26,7 @@ early: gpl
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
 
 # ---------------------------------------------------------------- CI
-ci:
+ci: ci-signoff ci-flow
+
+ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci
-	$(MAKE) ci-flow
