@@ -110,3 +110,23 @@ foreach row [$block getRows] {
         }
     }
 }
+
+# ---------------------------------------------------------------- channels
+# Channels N and S carry the macro faces' routes and the traffic between the
+# west zone and the east block. A partial blockage caps their cell density,
+# so that global routing keeps tracks free there. It is added after the rows
+# are cut, since cells may still use its rows.
+set channel_density $::env(CHANNEL_MAX_DENSITY)
+if {$channel_density < 100} {
+    set north  [dict get $macros u_ddm0]
+    set middle [dict get $macros u_ddm2]
+    set south  [dict get $macros u_coh0]
+    set x0 [expr {[$middle xMin] - $west_gap}]
+    set x1 [$core xMax]
+    foreach {y0 y1} [list \
+        [expr {[$middle yMax] + $halo}] [expr {[$north yMin] - $halo}] \
+        [expr {[$south yMax] + $halo}] [expr {[$middle yMin] - $halo}]] {
+        set channel [blockage $x0 $y0 $x1 $y1]
+        $channel setMaxDensity $channel_density
+    }
+}

@@ -70,6 +70,9 @@ export WEST_GAP_UM        = 20
 export COLUMN_GAP_UM      = 60
 export MIN_CHANNEL_UM     = 60
 
+# Largest cell density in channels N and S, in percent (100: no cap)
+export CHANNEL_MAX_DENSITY ?= 100
+
 # ORFS runs the macro placer even when every macro is placed and locked. It
 # then only reports the locked macros, provided it sees no blockage and no
 # halo of its own, so flow/blockages.tcl runs at the tap step.

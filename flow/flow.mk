@@ -154,3 +154,34 @@ ci-flow:
 # with the first full pass.
 grt: sram-views
 	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+
+# ---------------------------------------------------------------- macro pins at global route
+# Global route of the tree database with overflow allowed, then the check
+# that every macro pin is reached by a guide and no overflow is left. The
+# fault case drops the guides of the net on u_coh0's addr0[0].
+TRIAL_DIR    ?= $(PROJECT_ROOT)/build/grt_trial/$(FLOW_VARIANT)
+TRIAL_ADJUST ?= 0.2 0.2 0.2 0.2
+TRIAL_ENV     = CHECK_DB=$(TRIAL_DIR)/5_1_grt.odb CHECK_LOG=$(TRIAL_DIR)/log.txt
+
+trial-grt:
+	mkdir -p $(TRIAL_DIR)
+	TRIAL_DB=$(FLOW_RESULTS)/4_cts.odb TRIAL_OUT=$(TRIAL_DIR) TRIAL_ADJUST="$(TRIAL_ADJUST)" \
+	    $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/trial_global_route.tcl > $(TRIAL_DIR)/log.txt 2>&1
+
+check-macro-routes:
+	$(TRIAL_ENV) CHECK_GUIDE=$(TRIAL_DIR)/route.guide \
+	    $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_macro_routes.tcl
+
+check-macro-routes-fault:
+	@net=$$(CHECK_DB=$(TRIAL_DIR)/5_1_grt.odb CHECK_PIN=u_coh0/u_macro/addr0[0] \
+	    $(OPENROAD_CHECK) $(PROJECT_ROOT)/tests/cases/macro_route_missing/pin_net.tcl | sed -n 's/^net //p'); \
+	test -n "$$net" || { echo "FAULT CASE macro_route_missing: no net found"; exit 1; }; \
+	awk -v drop="$$net" '$$0 == drop {skip = 1} !skip {print} skip && $$0 == ")" {skip = 0}' \
+	    $(TRIAL_DIR)/route.guide > $(TRIAL_DIR)/route_fault.guide; \
+	log=$(TRIAL_DIR)/fault.log; \
+	if $(TRIAL_ENV) CHECK_GUIDE=$(TRIAL_DIR)/route_fault.guide \
+	    $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_macro_routes.tcl > $$log 2>&1; then \
+	    echo "FAULT CASE macro_route_missing: the check passed ($$log)"; exit 1; fi; \
+	grep -q "^FAIL macro pin u_coh0/u_macro/addr0\[0\]" $$log || \
+	    { echo "FAULT CASE macro_route_missing: no failure on u_coh0/u_macro/addr0[0] ($$log)"; exit 1; }; \
+	echo "FAULT CASE macro_route_missing: failed as expected on u_coh0/u_macro/addr0[0]"
