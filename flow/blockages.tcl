@@ -118,6 +118,10 @@ foreach row [$block getRows] {
 # are cut, since cells may still use its rows.
 set channel_density $::env(CHANNEL_MAX_DENSITY)
 if {$channel_density < 100} {
+    # The row loop above reuses these names
+    set row  [lindex [$block getRows] 0]
+    set site [[$row getSite] getWidth]
+    set rows [[$row getSite] getHeight]
     set north  [dict get $macros u_ddm0]
     set middle [dict get $macros u_ddm2]
     set south  [dict get $macros u_coh0]

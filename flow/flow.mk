@@ -155,6 +155,11 @@ ci-flow:
 grt: sram-views
 	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
 
+# Stock clock tree of the trial, without the post-tree repair, whose port
+# budgets need the SDC sourced again after the tree
+cts-trial: sram-views
+	$(ORFS) SKIP_CTS_REPAIR_TIMING=1 $(FLOW_RESULTS)/4_cts.odb
+
 # ---------------------------------------------------------------- macro pins at global route
 # Global route of the tree database with overflow allowed, then the check
 # that every macro pin is reached by a guide and no overflow is left. The

@@ -1,0 +1,67 @@
+Global route trial and the macro-pin check
+==========================================
+
+1. Run
+------
+
+The placed database of run ``t16`` was given the stock clock tree
+(``make cts-trial``, without the post-tree repair) and routed globally with
+``scripts/trial_global_route.tcl``, which allows the router to end with
+overflow so that the congestion report shows where it lies. The check of
+design-review case DR-7 (``make check-macro-routes``) then holds every
+connected macro pin to a route guide of its net on a layer of the pin, and
+the total overflow to zero. Its fault case (``make
+check-macro-routes-fault``) drops the guides of the net on
+``u_coh0/u_macro/addr0[0]`` and was seen to fail on that pin.
+
+2. Cause
+--------
+
+The first trial, through the ORFS global-route step, spent its overflow
+rounds relaxing the clock tree's non-default rules one net at a time
+(``GRT-0273 Disabled NDR (to reduce congestion) for net ...``) and was stopped
+unfinished, on run 5 and again on run ``t16``. The trial script removes the
+tree's non-default rules before routing; the route then takes under a
+minute after pin access.
+
+With the stock layer adjustment of 0.2 the router ends with overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            408127        210248           51.52%             4 /  1 / 541
+    met2            396386        203847           51.43%             1 /  6 / 666
+    met3            295611        141431           47.84%             3 /  1 / 779
+    met4            182848         62640           34.26%             1 /  3 / 414
+    Total          1282972        618166           48.18%             9 / 11 / 2400
+
+The congestion report puts nearly all of it in channel N (y 1,000 to 1,250
+um, x 1,000 to 1,750 um) and in the bins over and beside the west end of
+the middle tier (``u_ddm2``). In channel N the tracking channels and the
+loop unit spread into the channel at a placement density of 0.62 and meet
+the traffic between the west zone and the power stage at the channel's east
+end. The six dump sums of each tracking channel
+(114 bits a channel) run to the loop unit there.
+
+3. Figures
+----------
+
+The table gives each trial on the ``t16`` tree database.
+
+==================  ==========  =============  =================================
+Layer adjustment    Overflow    Macro pins     Note
+==================  ==========  =============  =================================
+0.2 on met1-met4    2,400       685 of 685     stock adjustment
+0.1 on met1-met4    279         685 of 685     less room kept for detailed route
+==================  ==========  =============  =================================
+
+Every connected macro pin is reached by a guide in both; 224 unused port-1
+read outputs are alone on their nets and need no route. The check fails on
+the overflow, so DR-7 stays open in ``signoff/pending``.
+
+4. What failed or went unchecked
+--------------------------------
+
+* A partial placement blockage over channels N and S
+  (``CHANNEL_MAX_DENSITY``, flow/blockages.tcl) was tried at 45% and 35%,
+  and at 45% with a placement density of 0.55; see the runs table for what
+  each reached. It is off by default (100).
+* No detailed route was run, and the clock tree is the stock one.
