@@ -174,8 +174,8 @@ A stopped or never started channel has phi = (0, 0, 0) and makes no dumps.
 
 For every accepted sample *s* of a running channel:
 
-1. The early chip is e(s) = CA(prn, *i*(s)) as +/-1. The early epoch flag
-   is set when *i*(s) = 0 was reached by a step from chip 1022; it is never
+1. The early chip is e(s) = CA(prn, i(s)) as +/-1. The early epoch flag
+   is set when i(s) = 0 was reached by a step from chip 1022; it is never
    set at the start sample.
 2. Prompt and late chips and the prompt epoch flag are the early ones delayed
    by 8 and 16 samples (half a chip and one chip at the nominal code rate).
@@ -276,8 +276,7 @@ The replica code phase is the selected channel's phase less the offset:
 
 in mixed radix (32-bit fraction, chips mod 1023, epochs mod 1024). The offset
 field gives epochs (0 to 63), chips (0 to 1022) and a 16-bit fraction that is
-aligned to the top of the 32-bit fraction. The replica chip is CA(prn_c,
-*i_r*(s)).
+aligned to the top of the 32-bit fraction. The replica chip is CA(prn_c, i_r(s)).
 
 The replica takes a new bit at sample 0, at the first sample of each
 replica code period, and at every sample at which a new channel, a new
@@ -474,16 +473,17 @@ in its own clock domain. The minimum lengths below cover every clock,
 pipeline and handshake that a reset must clear, with all three clocks
 running.
 
-=============  ==================  ============================================
-Reset          Minimum length      Longest path it must clear
-=============  ==================  ============================================
-``rst_core_n``  500 ns (41 cycles)  Core-in-reset flag into ``clk_ring`` (two
-                                    stages at 100 ns) and the FIFO flag into
-                                    ``clk_pl``
-``rst_pl_n``    200 ns (10 cycles)  Stream-reset flag into ``clk_core`` and the
-                                    cleared write pointer back to ``clk_pl``
-``rst_ring_n``  400 ns (4 cycles)   Ring pipeline and handshake request
-=============  ==================  ============================================
+================  ==================  ==========================================
+Reset             Minimum length      Longest path it must clear
+================  ==================  ==========================================
+``rst_core_n``    500 ns (41 cycles)  Core-in-reset flag into ``clk_ring`` (two
+                                      stages at 100 ns) and the FIFO flag into
+                                      ``clk_pl``
+``rst_pl_n``      200 ns (10 cycles)  Stream-reset flag into ``clk_core`` and
+                                      the cleared write pointer back to
+                                      ``clk_pl``
+``rst_ring_n``    400 ns (4 cycles)   Ring pipeline and handshake request
+================  ==================  ==========================================
 
 8.1 Core reset alone
 --------------------
@@ -765,11 +765,11 @@ at ss and only 0.02 ns on the write-data path of ``u_coh0``. An early clock on
 the coherent banks would break their write paths, so their offsets are
 replanned from the placed paths together with the clock tree.
 
-==================================  ==========  ==========  ====================
-Sinks                               Plan ss     Plan ff     Cause
-==================================  ==========  ==========  ====================
-``u_coh0``, ``u_coh1`` clock pins   -0.50 ns    -0.23 ns    Coherent ring read
-``u_ddm0`` to ``u_ddm3`` clock pins -0.50 ns    -0.23 ns    DDM ring read
-``u_segbuf`` clock pin              -0.50 ns    -0.23 ns    Segment word capture
-``u_bitbuf`` clock pin              -0.50 ns    -0.23 ns    Replica bit capture
-==================================  ==========  ==========  ====================
+======================================  ==========  ==========  ====================
+Sinks                                   Plan ss     Plan ff     Cause
+======================================  ==========  ==========  ====================
+``u_coh0``, ``u_coh1`` clock pins       -0.50 ns    -0.23 ns    Coherent ring read
+``u_ddm0`` to ``u_ddm3`` clock pins     -0.50 ns    -0.23 ns    DDM ring read
+``u_segbuf`` clock pin                  -0.50 ns    -0.23 ns    Segment word capture
+``u_bitbuf`` clock pin                  -0.50 ns    -0.23 ns    Replica bit capture
+======================================  ==========  ==========  ====================
