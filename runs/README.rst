@@ -15,7 +15,11 @@ Run        RTL       Stage       WNS ss     TNS ss    Hold ss/ff   Overflow  DRC
 5 (base)   c0e73f0   placed      -0.81 ns   -12.4     +0.36/+0.08  not run   --     0.955 mm2   trial_place.rst
 5 (base)   c0e73f0   global rt.  --         --        --           stopped   --     --          taps16_place.rst
 t16        a3a39a3   placed      +0.018 ns  0         +0.37/+0.08  not run   --     0.870 mm2   taps16_place.rst
+t16        a3a39a3   global rt.  --         --        --           2,400     --     --          trial_route.rst
+c45        a3a39a3   global rt.  +0.143 ns  0         --           2,168     --     --          trial_route.rst
+c35        a3a39a3   global rt.  +0.037 ns  0         --           2,385     --     --          trial_route.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
-Cell area is standard-cell area with taps and repair buffers, from the
+WNS of the global-route rows is the placed figure of the same run. Cell
+area is standard-cell area with taps and repair buffers, from the
 floorplan check's utilization of the free core area.

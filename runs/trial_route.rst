@@ -53,6 +53,27 @@ Layer adjustment    Overflow    Macro pins     Note
 0.1 on met1-met4    279         685 of 685     less room kept for detailed route
 ==================  ==========  =============  =================================
 
+Capping the cell density of channels N and S by a partial blockage during
+global placement (``CHANNEL_MAX_DENSITY``; the blockages are removed before
+legalization, which otherwise stalled on them for over 15 minutes) moved the
+overflow into the west zone instead of removing it. Runs ``c45`` and ``c35``
+are the 16-tap design with the cap at 45% and 35%, routed at 0.2.
+
+=====  ===================  ==========  ============  ====================================
+Run    Channel cap          WNS ss      Overflow      Where (250 um bins, largest first)
+=====  ===================  ==========  ============  ====================================
+t16    none                 +0.018 ns   2,400         channel N, x 1,000 to 1,750 um
+c45    45%                  +0.143 ns   2,168         west zone, x 0 to 750, y 750 to 1,250
+c35    35%                  +0.037 ns   2,385         west zone, x 0 to 750, y 750 to 1,250
+=====  ===================  ==========  ============  ====================================
+
+The demand is thus spread over the whole north half of the logic, not held
+in one channel. The netlist is mapped into small gates for adder speed
+(86,442 cells for 13,399 flops, where the plan has about 38,000 cells for
+13,000), so it carries about three times the plan's nets. The next fix is at
+synthesis (a mapping with fewer, larger cells, now that the SRAM read paths
+have margin) and in the RTL's area, not in placement.
+
 Every connected macro pin is reached by a guide in both; 224 unused port-1
 read outputs are alone on their nets and need no route. The check fails on
 the overflow, so DR-7 stays open in ``signoff/pending``.
@@ -60,8 +81,8 @@ the overflow, so DR-7 stays open in ``signoff/pending``.
 4. What failed or went unchecked
 --------------------------------
 
-* A partial placement blockage over channels N and S
-  (``CHANNEL_MAX_DENSITY``, flow/blockages.tcl) was tried at 45% and 35%,
-  and at 45% with a placement density of 0.55; see the runs table for what
-  each reached. It is off by default (100).
+* The cap stays in the flow, off by default (100). A third run meant to add
+  a placement density of 0.55 kept 0.62, because the setting given on the
+  command line did not reach the flow, and gave run ``c45``'s figures again;
+  it is not counted.
 * No detailed route was run, and the clock tree is the stock one.
