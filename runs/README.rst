@@ -18,6 +18,7 @@ t16        a3a39a3   placed      +0.018 ns  0         +0.37/+0.08  not run   -- 
 t16        a3a39a3   global rt.  --         --        --           2,400     --     --          trial_route.rst
 c45        a3a39a3   global rt.  +0.143 ns  0         --           2,168     --     --          trial_route.rst
 c35        a3a39a3   global rt.  +0.037 ns  0         --           2,385     --     --          trial_route.rst
+m1         a3a39a3   global rt.  -2.34 ns   -18.5     +0.36/+0.08  11,896    --     --          trial_route.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
 WNS of the global-route rows is the placed figure of the same run. Cell

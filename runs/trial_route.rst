@@ -70,9 +70,22 @@ c35    35%                  +0.037 ns   2,385         west zone, x 0 to 750, y 7
 The demand is thus spread over the whole north half of the logic, not held
 in one channel. The netlist is mapped into small gates for adder speed
 (86,442 cells for 13,399 flops, where the plan has about 38,000 cells for
-13,000), so it carries about three times the plan's nets. The next fix is at
-synthesis (a mapping with fewer, larger cells, now that the SRAM read paths
-have margin) and in the RTL's area, not in placement.
+13,000). Run ``m1`` tested whether fewer, larger cells route better: the same
+RTL synthesized with ABC inside synthesis and the ORFS speed script
+(``ABC_AREA`` = 0, no ``-noabc``) gave 62,017 cells, but 54.8% utilization
+after repair, WNS -2.34 ns at ss on the ``u_coh0`` write-data path, and an
+overflow of 11,896 at 0.2. Fewer cells did not mean fewer routing tracks, so
+the cause is not the cell count alone; the demand per area of the north half
+(tracking channels, loop unit and their buses) has to come down, by RTL area
+or by spreading that logic, and this stays open.
+
+=====  ===========================  =======  ==========  ========  ========
+Run    Synthesis                    Cells    Placed      WNS ss    Overflow
+                                             util.
+=====  ===========================  =======  ==========  ========  ========
+t16    ``ABC_AREA`` 1, ``-noabc``   86,442   53.0%       +0.018    2,400
+m1     ``ABC_AREA`` 0, with ABC     62,017   54.8%       -2.34     11,896
+=====  ===========================  =======  ==========  ========  ========
 
 Every connected macro pin is reached by a guide in both; 224 unused port-1
 read outputs are alone on their nets and need no route. The check fails on
