@@ -65,8 +65,9 @@ module ca_gen (
         advance = power;
     endfunction
 
-    localparam logic [9:0][9:0] G1_FOURTH = fourth_power_matrix(G1_POLY);
-    localparam logic [9:0][9:0] G2_FOURTH = fourth_power_matrix(G2_POLY);
+    // Flat vectors, because Icarus Verilog rejects packed array parameters
+    localparam logic [99:0] G1_FOURTH = fourth_power_matrix(G1_POLY);
+    localparam logic [99:0] G2_FOURTH = fourth_power_matrix(G2_POLY);
 
     // ------------------------------------------------------------------------
     // G2 start element per PRN
