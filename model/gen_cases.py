@@ -385,10 +385,15 @@ def case_offset_change():
     return scene, scene.packed()
 
 
+# The other cases draw their PRNs at random and leave these out, so the
+# closed-loop channels take them and every G2 selector is checked
+CLOSED_LOOP_PRNS = (3, 7, 15, 17, 20, 26, 27, 30)
+
+
 def case_closed_loop():
     """Every channel closed, seeded off in carrier, code rate and phase."""
     scene = Scene(seed=505, count=pages_length(3))
-    txs = sky(scene, pick_prns(scene.rng), amplitude=0.35)
+    txs = sky(scene, CLOSED_LOOP_PRNS, amplitude=0.35)
     scene.write(LOOKS, 1)
     scene.write(DOPPLER_STEP, 1)
     scene.write(LOOP_GAIN, (10 << 24) | (6 << 16) | (9 << 8) | 4)
