@@ -1393,6 +1393,52 @@ module conga_ddm_tb;
                               $sformatf("frame %0d ring cycles after the core reset", offset));
     note($sformatf("writes across a core reset: %0d applied, %0d refused", applied_count, refused_count));
     check_id();
+
+    ring_reset_in_test_mode();
+  endtask
+
+  // ==========================================================================
+  // Reset pass-through in test mode
+  // ==========================================================================
+
+  // With test_mode high the ring node leaves reset with the pin, so a write
+  // whose first byte comes in the first ring cycle after the release is taken
+  // whole and applied.
+  task automatic ring_reset_in_test_mode();
+    logic [55:0] back;
+    logic [31:0] now;
+    logic [31:0] value;
+    bit          complete;
+    longint      release_cycle;
+    longint      start;
+
+    value = 32'h0000_0025;
+    repeat (20) @(negedge clk_ring);
+    test_mode = 1'b1;
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    #400.0;
+    @(posedge clk_ring);
+    #10.0;
+    rst_ring_n = 1'b1;
+
+    release_cycle   = u_ring.cycle;
+    u_ring.start_at = release_cycle;
+    u_ring.send_frame({2'd1, 6'd0, DOPPLER_STEP, value, 8'h00}, start);
+    u_ring.get_frame(start, back, complete);
+    repeat (4) @(negedge clk_ring);
+    test_mode = 1'b0;
+    ring_read(DOPPLER_STEP, now);
+
+    if (start != release_cycle)
+      fail($sformatf("test mode: frame started in ring cycle %0d, not %0d", start, release_cycle));
+    else if (!complete || back != {2'd1, 6'h3f, DOPPLER_STEP, value, 8'h01})
+      fail($sformatf("test mode: write in the first cycle after a ring reset came back as %014h (complete %0d)",
+                     back, complete));
+    else if (now != after_write(DOPPLER_STEP, value))
+      fail($sformatf("test mode: first-cycle write acknowledged but DOPPLER_STEP reads 0x%08h", now));
+    shadow[DOPPLER_STEP] = after_write(DOPPLER_STEP, value);
+    note("test mode: write in the first ring cycle after a ring reset applied");
   endtask
 
   // ==========================================================================
@@ -1540,14 +1586,14 @@ module conga_ddm_tb;
   endtask
 
   task automatic test_front_end();
-    int          zen_count [3];
-    int          nad_count [3];
-    int          zen_gain  [3];
-    int          nad_gain  [3];
+    int          zen_count [5];
+    int          nad_count [5];
+    int          zen_gain  [5];
+    int          nad_gain  [5];
     int          last;
     logic [31:0] data;
 
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 6.0e6;
     reset_all();
     check_id();
     check_gains(-1, 32, 32);
@@ -1559,11 +1605,11 @@ module conga_ddm_tb;
     expect_reg(TIME_MS, 32'd0, "valids before RUN");
 
     // counts per millisecond: above 12,000 lowers, below 9,000 raises, the limits hold
-    zen_count = '{12001, 12000, 0};
-    nad_count = '{8999, 9000, 0};
-    zen_gain  = '{32, 31, 31};
-    nad_gain  = '{32, 33, 33};
-    last      = 2 * MS_SAMPLES + 300;
+    zen_count = '{12001, 12000, 8999, 20000, 0};
+    nad_count = '{8999, 9000, 12001, 0, 0};
+    zen_gain  = '{32, 31, 31, 32, 31};
+    nad_gain  = '{32, 33, 33, 32, 33};
+    last      = 4 * MS_SAMPLES + 300;
 
     ring_write(CONTROL, 32'h1);
     u_fe.idle(3);
@@ -1630,7 +1676,7 @@ module conga_ddm_tb;
         check_gains(s, zen_gain[ms], nad_gain[ms]);
     end
     u_fe.idle(200);
-    check_gains(last, 31, 33);
+    check_gains(last, zen_gain[4], nad_gain[4]);
     note($sformatf("%0d dropped valids sent", expected_errors));
 
     // a core reset clears RUN, the counters and the gains
