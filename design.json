@@ -38,7 +38,7 @@
   ],
   "bench": {
     "top": "conga_ddm_tb",
-    "files": ["tb/conga_ddm_tb.sv"],
+    "files": ["tb/fe_driver.sv", "tb/ring_master.sv", "tb/stream_monitor.sv", "tb/conga_ddm_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
