@@ -1,0 +1,108 @@
+# ============================================================================
+# checks.mk    Clock-tree and hold-area checks of the routed design
+# ============================================================================
+
+.PHONY: check-clocks check-clocks-fault clock-inputs
+
+# ---------------------------------------------------------------- targets
+# Insertion delay, skew and offset tolerance of the clock tree
+CLOCK_INSERTION_MAX_NS    = 3.5
+CLOCK_SKEW_MAX_NS         = 0.6
+CLOCK_OFFSET_TOLERANCE_NS = 0.15
+
+# ---------------------------------------------------------------- inputs
+CLOCK_DB    ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_PLAN  ?= $(PROJECT_ROOT)/flow/skew_schedule.csv
+CLOCK_SDC    = $(PROJECT_ROOT)/constraints/conga_ddm.sdc
+CLOCK_DIR   ?= $(PROJECT_ROOT)/build/clock_checks/$(FLOW_VARIANT)
+CLOCK_TABLE ?= $(PROJECT_ROOT)/build/clock_checks/skew_schedule.rst
+
+CLOCK_SC_LIB    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
+CLOCK_SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEW_DIR)/$(macro)_TT_1p8V_25C.lib)
+CLOCK_LIBS_SS   = $(CLOCK_SC_LIB)__ss_100C_1v60.lib $(CLOCK_SRAM_LIBS)
+CLOCK_LIBS_FF   = $(CLOCK_SC_LIB)__ff_n40C_1v95.lib $(CLOCK_SRAM_LIBS)
+
+# The kit's extraction rules hold a single process corner, so one extraction
+# of the routed database serves both corners unless a SPEF is given for each.
+CLOCK_RCX_RULES ?= $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+CLOCK_SPEF_SS   ?= $(CLOCK_DIR)/extracted.spef
+CLOCK_SPEF_FF   ?= $(CLOCK_SPEF_SS)
+
+# CLOCK_ESTIMATE=placement times a database that is not routed with wires
+# estimated from placement. Such a development run always fails the check.
+CLOCK_ESTIMATE ?=
+CLOCK_SUFFIX    = $(if $(CLOCK_ESTIMATE),_$(CLOCK_ESTIMATE))
+CLOCK_LATENCY_SS = $(CLOCK_DIR)/latency_ss$(CLOCK_SUFFIX).txt
+CLOCK_LATENCY_FF = $(CLOCK_DIR)/latency_ff$(CLOCK_SUFFIX).txt
+CLOCK_PARASITICS = $(if $(CLOCK_ESTIMATE),,$(CLOCK_SPEF_SS) $(CLOCK_SPEF_FF))
+
+CLOCK_OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+CLOCK_SCRIPTS  = $(PROJECT_ROOT)/scripts
+
+# ---------------------------------------------------------------- input record
+# Rewritten only when the database, parasitics or estimate change, so that a
+# new choice of inputs runs the corners again.
+clock-inputs:
+	@mkdir -p $(CLOCK_DIR)
+	@printf '%s\n' "$(abspath $(CLOCK_DB))" "$(CLOCK_SPEF_SS)" "$(CLOCK_SPEF_FF)" "$(CLOCK_ESTIMATE)" > $(CLOCK_DIR)/inputs.new
+	@cmp -s $(CLOCK_DIR)/inputs.new $(CLOCK_DIR)/inputs.txt || mv $(CLOCK_DIR)/inputs.new $(CLOCK_DIR)/inputs.txt
+
+$(CLOCK_DIR)/inputs.txt: clock-inputs
+
+# ---------------------------------------------------------------- extraction
+$(CLOCK_DIR)/extracted.spef: $(CLOCK_DB) $(CLOCK_DIR)/inputs.txt $(CLOCK_SCRIPTS)/clock_extract.tcl
+	CLOCK_DB=$(CLOCK_DB) CLOCK_RCX_RULES=$(CLOCK_RCX_RULES) CLOCK_SPEF=$@ \
+	    $(CLOCK_OPENROAD) $(CLOCK_SCRIPTS)/clock_extract.tcl > $(CLOCK_DIR)/extract.log 2>&1 \
+	    || { grep -h '^FAIL\|^Error' $(CLOCK_DIR)/extract.log; echo "FAIL extraction ($(CLOCK_DIR)/extract.log)"; exit 1; }
+
+# ---------------------------------------------------------------- latency per corner
+# One openroad session a corner: corner name, its libraries, its SPEF
+define clock_latency_run
+	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$(1) CLOCK_LIBS="$(2)" CLOCK_SDC=$(CLOCK_SDC) \
+	CLOCK_SPEF=$(3) CLOCK_ESTIMATE=$(CLOCK_ESTIMATE) CLOCK_OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	    $(CLOCK_OPENROAD) $(CLOCK_SCRIPTS)/clock_latency.tcl > $(basename $@).log 2>&1 \
+	    || { grep -h '^FAIL\|^Error' $(basename $@).log; echo "FAIL latency_$(1) ($(basename $@).log)"; exit 1; }
+endef
+
+CLOCK_LATENCY_INPUTS = $(CLOCK_DB) $(CLOCK_DIR)/inputs.txt $(CLOCK_PARASITICS) $(CLOCK_SDC) \
+    $(CLOCK_SCRIPTS)/clock_latency.tcl | $(SRAM_VIEW_DIR)/.done
+
+$(CLOCK_LATENCY_SS): $(CLOCK_LATENCY_INPUTS)
+	$(call clock_latency_run,ss,$(CLOCK_LIBS_SS),$(CLOCK_SPEF_SS))
+
+$(CLOCK_LATENCY_FF): $(CLOCK_LATENCY_INPUTS)
+	$(call clock_latency_run,ff,$(CLOCK_LIBS_FF),$(CLOCK_SPEF_FF))
+
+# ---------------------------------------------------------------- clock checks
+CLOCK_REPORT_ENV = CLOCK_LATENCY_SS=$(CLOCK_LATENCY_SS) CLOCK_LATENCY_FF=$(CLOCK_LATENCY_FF) \
+    CLOCK_DB=$(CLOCK_DB) PROJECT_ROOT=$(PROJECT_ROOT) \
+    CLOCK_INSERTION_MAX_NS=$(CLOCK_INSERTION_MAX_NS) CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) \
+    CLOCK_OFFSET_TOLERANCE_NS=$(CLOCK_OFFSET_TOLERANCE_NS)
+
+check-clocks: $(CLOCK_LATENCY_SS) $(CLOCK_LATENCY_FF)
+	$(CLOCK_REPORT_ENV) CLOCK_PLAN=$(CLOCK_PLAN) CLOCK_TABLE=$(CLOCK_TABLE) \
+	    tclsh $(CLOCK_SCRIPTS)/clock_report.tcl
+
+# The fault case moves both planned offsets of one sink in a copy of the plan,
+# and the check must then fail on that sink at each corner.
+check-clocks-fault: $(CLOCK_LATENCY_SS) $(CLOCK_LATENCY_FF)
+	@case=$(PROJECT_ROOT)/tests/cases/skew_wrong_plan; wrong=$(CLOCK_DIR)/skew_wrong_plan.csv; \
+	log=$(CLOCK_DIR)/skew_wrong_plan.log; \
+	IFS=, read -r sink error < <(grep -v '^\s*#' $$case/error.csv | sed 1d); \
+	test -n "$$sink" -a -n "$$error" || { echo "FAULT CASE skew_wrong_plan: unparsed $$case/error.csv"; exit 1; }; \
+	awk -F, -v OFS=, -v sink="$$sink" -v error="$$error" \
+	    '/^[ \t]*#/ || NF != 4 {print; next} \
+	     {name = $$1; gsub(/^[ \t]+|[ \t]+$$/, "", name)} \
+	     name == sink {$$3 += error; $$4 += error; found = 1} \
+	     {print} END {exit !found}' $(CLOCK_PLAN) > $$wrong \
+	    || { echo "FAULT CASE skew_wrong_plan: $$sink is not planned in $(CLOCK_PLAN)"; exit 1; }; \
+	if $(CLOCK_REPORT_ENV) CLOCK_PLAN=$$wrong CLOCK_TABLE=$(CLOCK_DIR)/skew_wrong_plan.rst \
+	    tclsh $(CLOCK_SCRIPTS)/clock_report.tcl > $$log 2>&1; then \
+	    echo "FAULT CASE skew_wrong_plan: the check passed, so it misses the fault ($$log)"; exit 1; \
+	fi; \
+	for corner in ss ff; do \
+	    grep -q "^FAIL offset_$$corner *$$sink " $$log \
+	        || { echo "FAULT CASE skew_wrong_plan: no failure of $$sink at $$corner ($$log)"; exit 1; }; \
+	done; \
+	grep -q "^CLOCK CHECK FAIL" $$log || { echo "FAULT CASE skew_wrong_plan: no verdict ($$log)"; exit 1; }; \
+	echo "FAULT CASE skew_wrong_plan: failed as expected on $$sink at ss and ff"
