@@ -2,13 +2,15 @@
 # checks.mk    Clock-tree and hold-area checks of the routed design
 # ============================================================================
 
-.PHONY: check-clocks check-clocks-fault clock-inputs
+.PHONY: check-clocks check-clocks-fault check-hold-area check-hold-area-fault clock-inputs
 
 # ---------------------------------------------------------------- targets
-# Insertion delay, skew and offset tolerance of the clock tree
+# Insertion delay, skew and offset tolerance of the clock tree, and the
+# hold-buffer share of standard-cell area
 CLOCK_INSERTION_MAX_NS    = 3.5
 CLOCK_SKEW_MAX_NS         = 0.6
 CLOCK_OFFSET_TOLERANCE_NS = 0.15
+HOLD_MAX_PCT              = 8
 
 # ---------------------------------------------------------------- inputs
 CLOCK_DB    ?= $(FLOW_RESULTS)/6_final.odb
@@ -106,3 +108,19 @@ check-clocks-fault: $(CLOCK_LATENCY_SS) $(CLOCK_LATENCY_FF)
 	done; \
 	grep -q "^CLOCK CHECK FAIL" $$log || { echo "FAULT CASE skew_wrong_plan: no verdict ($$log)"; exit 1; }; \
 	echo "FAULT CASE skew_wrong_plan: failed as expected on $$sink at ss and ff"
+
+# ---------------------------------------------------------------- hold buffers
+HOLD_DB ?= $(CLOCK_DB)
+
+check-hold-area:
+	HOLD_DB=$(HOLD_DB) HOLD_MAX_PCT=$(HOLD_MAX_PCT) $(CLOCK_OPENROAD) $(CLOCK_SCRIPTS)/hold_area.tcl
+
+check-hold-area-fault:
+	@mkdir -p $(CLOCK_DIR); log=$(CLOCK_DIR)/hold_area_excess.log; \
+	if HOLD_DB=$(HOLD_DB) HOLD_MAX_PCT=$(HOLD_MAX_PCT) HOLD_PATCH=$(PROJECT_ROOT)/tests/cases/hold_area_excess/patch.tcl \
+	    $(CLOCK_OPENROAD) $(CLOCK_SCRIPTS)/hold_area.tcl > $$log 2>&1; then \
+	    echo "FAULT CASE hold_area_excess: the check passed, so it misses the fault ($$log)"; exit 1; \
+	fi; \
+	grep -q "^FAIL hold_area [0-9]" $$log || { echo "FAULT CASE hold_area_excess: no failure of hold_area ($$log)"; exit 1; }; \
+	grep -q "^HOLD AREA CHECK FAIL" $$log || { echo "FAULT CASE hold_area_excess: no verdict ($$log)"; exit 1; }; \
+	echo "FAULT CASE hold_area_excess: failed as expected on hold_area"
