@@ -90,8 +90,8 @@ export FASTROUTE_TCL         = $(PROJECT_ROOT)/flow/fastroute.tcl
 # ---------------------------------------------------------------- placement
 # A denser placement shortens the half-period SRAM read paths, which cross
 # from the macro faces into the channels (0.34 ns of ss slack at placement).
-export PLACE_DENSITY          = 0.62
-export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY          ?= 0.62
+export GPL_ROUTABILITY_DRIVEN ?= 0
 export GPL_TIMING_DRIVEN      = 0
 export HOLD_SLACK_MARGIN      = 0.02
 export SETUP_SLACK_MARGIN     = 0.0
@@ -103,8 +103,31 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {600 600}
 
 export DONT_BUFFER_PORTS     = 1
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/supply_connect.tcl
 export PRE_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/cell_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_detail_place.tcl
+
+# ---------------------------------------------------------------- clock tree
+# The tree is built by the stock call with these arguments between the
+# project's hooks: flow/pre_cts.tcl holds the SRAM clock pins out, and
+# flow/post_cts.tcl hangs them on the tree by the skew schedule, reads the
+# SDC again for the port budgets and repairs at both corners.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+    -sink_clustering_size 30 -sink_clustering_max_diameter 100 \
+    -buf_list "sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16" \
+    -root_buf sky130_fd_sc_hd__clkbuf_16
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/pre_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PROJECT_SDC            = $(PROJECT_ROOT)/constraints/conga_ddm.sdc
+export SKEW_PLAN              = $(PROJECT_ROOT)/flow/skew_schedule.csv
+
+# ---------------------------------------------------------------- routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export USE_FILL = 1
 
 export SKIP_REPORT_METRICS = 0

@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     SRAM_VIEW_DIR=$(SRAM_VIEW_DIR) \
     RTL_FILES="$(addprefix $(PROJECT_ROOT)/,$(rtl_files))"
 
-.PHONY: sram-views synth floorplan gpl place place-repair flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow
+.PHONY: sram-views synth floorplan gpl place place-repair cts route final flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow
 
 # ---------------------------------------------------------------- SRAM views
 $(SRAM_VIEW_DIR)/.done: $(FLOW_DIR)/sram_views.tcl
@@ -61,6 +61,17 @@ place: sram-views
 place-repair: sram-views
 	$(ORFS) $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 
+# Later stages: the clock tree (4_cts), global route (5_1_grt), detailed
+# route (5_route) and the final database with fill and GDS (6_final)
+cts: sram-views
+	$(ORFS) cts
+
+route: sram-views
+	$(ORFS) route
+
+final: sram-views
+	$(ORFS) finish
+
 # Restart one stage from the database before it, for example
 # make flow-redo STAGE=2_1_floorplan
 flow-redo: sram-views
@@ -80,7 +91,7 @@ CHECK_ENV = CHECK_PLACED=$(CHECK_PLACED) \
     CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_1_floorplan.odb \
     CHECK_STAGE=$(CHECK_STAGE)
 OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
-FAULT_CASES = $(PROJECT_ROOT)/tests/cases/floorplan_rotated $(PROJECT_ROOT)/tests/cases/floorplan_met5
+FAULT_CASES = $(PROJECT_ROOT)/tests/cases/floorplan_rotated $(PROJECT_ROOT)/tests/cases/floorplan_met5 $(PROJECT_ROOT)/tests/cases/floorplan_chain_cut
 CHECK_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     $(wildcard $(SRAM_VIEW_DIR)/*.lib)
 

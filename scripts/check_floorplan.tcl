@@ -515,10 +515,13 @@ foreach inst $scan_flops {
     }
 }
 
+# The next flop on a chain: the SCD pin reached from a net through buffers
+# only, or else the output port reached that way.
 proc next_flop {net} {
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set found ""
-        set through ""
+    set nets [list $net]
+    set ports {}
+    for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+        set net [lindex $nets $index]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 continue
@@ -526,23 +529,21 @@ proc next_flop {net} {
             set pin [[$iterm getMTerm] getName]
             set master [[$iterm getInst] getMaster]
             if {$pin eq "SCD"} {
-                set found [$iterm getInst]
+                return [$iterm getInst]
             } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal)} [$master getName]]} {
                 set through [[[$iterm getInst] findITerm X] getNet]
+                if {$through ne "NULL"} {
+                    lappend nets $through
+                }
             }
         }
-        if {$found ne ""} {
-            return $found
+        if {$index > 0} {
+            foreach bterm [$net getBTerms] {
+                lappend ports "port:[$bterm getName]"
+            }
         }
-        foreach bterm [$net getBTerms] {
-            return "port:[$bterm getName]"
-        }
-        if {$through eq "" || $through eq "NULL"} {
-            return ""
-        }
-        set net $through
     }
-    return ""
+    return [lindex $ports 0]
 }
 
 if {$stitched == 0} {
