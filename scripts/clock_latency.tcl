@@ -85,8 +85,8 @@ if {$estimate eq "placement"} {
     set parasitics [list spef [file normalize $::env(CLOCK_SPEF)]]
 
     # Every driver with a load must be annotated, or its net would be timed
-    # without wires. Tie cells and dummy clock loads drive nothing, so they
-    # have no extracted net.
+    # without wires. Drivers without a load (unused macro outputs, spare tie
+    # cells, dummy clock loads) have no extracted net and are passed over.
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set annotation [split [sta::redirect_string_end] "\n"]
@@ -97,14 +97,15 @@ if {$estimate eq "placement"} {
             lappend counts $count
         } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
             set pin [get_pins -quiet $name]
-            if {$pin eq ""} {
-                set pin [get_ports -quiet $name]
-            }
-            if {$pin eq ""} {
+            set port [$block findBTerm $name]
+            if {$pin ne ""} {
+                set net [sta::sta_to_db_net [get_nets -quiet -of_objects $pin]]
+            } elseif {$port ne "NULL"} {
+                set net [$port getNet]
+            } else {
                 fail "parasitic annotation names $name, which is no pin or port"
             }
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
                 lappend missing $name
             }
         } elseif {[string trim $line] ne ""} {
