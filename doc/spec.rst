@@ -747,29 +747,40 @@ Crossings and reset inputs     ``set_max_delay`` of 12.0 ns at most
 
 ``clk_core`` enters at the west edge. Its insertion delay is at most 3.5 ns,
 matched to the front end, and the skew among unscheduled registers is at
-most 0.6 ns. Every SRAM clock pin is scheduled early, so that the half-cycle
-read paths gain the offset, which comes out of the address and write-data
-paths of the same macro (more than 5 ns to spare). Port registers are never
-scheduled, because the west ports leave only 3.9 ns.
+most 0.6 ns. Every SRAM clock pin is scheduled early, so that the read data,
+which leaves the macro after the falling edge, gains the offset. The offset
+comes out of the address and write-data paths of the same macro. Port
+registers are never scheduled, because the west ports leave only 3.9 ns.
 
-An offset is a difference of tree delays, which shrinks about 2.2 times from
-ss to ff, so each offset is planned per corner from the cells that build it
-and checked at its own corner, within 0.15 ns. The first plan is given
-below; the trial's placed timing sets the final values, and the skew
-schedule table generated from the routed design gives each achieved
-latency.
+The tree is built in three steps. The SRAM clock pins are first taken off
+``clk_core`` (``flow/pre_cts.tcl``), so that the tree builder balances only
+registers and clock gates. After the tree is built, each SRAM clock pin gets
+a ``clkbuf_8`` of its own, fed from the tree buffer whose arrival gives the
+planned offset at ss (``flow/post_cts.tcl``). The SDC is then read again, so
+that the port budgets count from the built tree, and timing is repaired at
+both corners. Hold buffers must stay under 8% of the standard-cell area.
 
-Note that the rings capture each read word before adding (section 6.3), so
-the trial placement at 16 taps shows 1.0 ns or more on every SRAM read path
-at ss and only 0.02 ns on the write-data path of ``u_coh0``. An early clock on
-the coherent banks would break their write paths, so their offsets are
-replanned from the placed paths together with the clock tree.
+An offset is the mean latency of the unscheduled ``clk_core`` registers
+minus the latency at the sink, so a positive offset clocks the sink early.
+It is a difference of tree delays and shrinks from ss to ff with the buffer
+delays, so each offset is planned per corner and checked at its own corner,
+within 0.15 ns. The ff plan is the ss plan scaled by 0.45, the ratio of the
+``clkbuf_16`` stage delays at ff and ss that the offset skips.
 
-======================================  ==========  ==========  ====================
+The rings capture each read word before adding (section 6.3), so at 16 taps
+the SRAM read paths have 1.0 ns or more at ss after placement, and the
+write-data path of ``u_coh0`` from the add ring has the least margin. The
+coherent banks are therefore planned at a smaller offset. The plan below is
+the content of ``flow/skew_schedule.csv``, which the flow and the skew check
+read.
+
+======================================  ==========  ==========  ==================================
 Sinks                                   Plan ss     Plan ff     Cause
-======================================  ==========  ==========  ====================
-``u_coh0``, ``u_coh1`` clock pins       -0.50 ns    -0.23 ns    Coherent ring read
-``u_ddm0`` to ``u_ddm3`` clock pins     -0.50 ns    -0.23 ns    DDM ring read
-``u_segbuf`` clock pin                  -0.50 ns    -0.23 ns    Segment word capture
-``u_bitbuf`` clock pin                  -0.50 ns    -0.23 ns    Replica bit capture
-======================================  ==========  ==========  ====================
+======================================  ==========  ==========  ==================================
+``u_bitbuf`` clk0 and clk1              0.50 ns     0.23 ns     Replica and loop bit reads
+``u_segbuf`` clk0                       0.50 ns     0.23 ns     Segment word to the Doppler engine
+``u_coh0``, ``u_coh1`` clk0             0.20 ns     0.09 ns     Coherent reads, held small by the
+                                                                write data from the add ring
+``u_ddm0`` to ``u_ddm3`` clk0           0.50 ns     0.23 ns     DDM reads to the power stage and
+                                                                drain
+======================================  ==========  ==========  ==================================

@@ -5,10 +5,13 @@
 include = "signoff/conga_ddm.limits.toml"
 design  = "design.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/sky130hd/conga_ddm/base/1_2_yosys.v"
-odb   = "build/flow/results/sky130hd/conga_ddm/base/6_final.odb"
-gds   = "build/flow/results/sky130hd/conga_ddm/base/6_final.gds"
+synth = "build/flow/results/sky130hd/conga_ddm/$variant/1_2_yosys.v"
+odb   = "build/flow/results/sky130hd/conga_ddm/$variant/6_final.odb"
+gds   = "build/flow/results/sky130hd/conga_ddm/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh    Full build to GDS, sign-off run and own checks
+# ============================================================================
+
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+variant=${FLOW_VARIANT:-base}
+cores=${NUM_CORES:-8}
+jobs=${JOBS:-4}
+out=build/signoff/full
+own=build/signoff/own_$variant
+make_flow="make --no-print-directory FLOW_VARIANT=$variant NUM_CORES=$cores"
+mkdir -p "$own"
+results=()
+
+# Each own check runs to its verdict; a failure is recorded and the run
+# goes on, so that one sign-off run lists every miss.
+check() {
+    local name=$1
+    shift
+    echo "==== $name"
+    if "$@" > "$own/$name.log" 2>&1; then
+        results+=("PASS $name")
+    else
+        results+=("FAIL $name ($own/$name.log)")
+    fi
+    tail -n 5 "$own/$name.log"
+}
+
+# ---------------------------------------------------------------- build
+echo "==== flow $variant to GDS"
+if ! $make_flow final > "$own/flow.log" 2>&1; then
+    tail -n 20 "$own/flow.log"
+    echo "SIGNOFF BUILD FAIL: the flow stopped ($own/flow.log)"
+    exit 1
+fi
+
+# ---------------------------------------------------------------- own checks
+check floorplan        $make_flow check-floorplan CHECK_PLACED=build/flow/results/sky130hd/conga_ddm/$variant/6_final.odb
+check floorplan_faults $make_flow check-floorplan-fault CHECK_PLACED=build/flow/results/sky130hd/conga_ddm/$variant/6_final.odb
+check clocks           $make_flow check-clocks
+check clocks_fault     $make_flow check-clocks-fault
+check hold_area        $make_flow check-hold-area
+check hold_area_fault  $make_flow check-hold-area-fault
+check scan_sim         $make_flow scan-sim
+check scan_sim_fault   $make_flow scan-sim-fault
+check xprop_sim        $make_flow xprop-sim
+check xprop_sim_fault  $make_flow xprop-sim-fault
+
+# ---------------------------------------------------------------- sign-off
+echo "==== signoff run"
+signoff run signoff/conga_ddm.toml -D variant="$variant" -j "$jobs" --out "$out" > "$own/signoff.log" 2>&1
+status=$?
+tail -n 40 "$own/signoff.log"
+
+echo "==== own checks"
+printf '%s\n' "${results[@]}" | tee "$own/summary.txt"
+verdict=$(tail -n 1 "$own/signoff.log")
+if [ $status -ne 0 ] || printf '%s\n' "${results[@]}" | grep -q '^FAIL'; then
+    echo "MAKE SIGNOFF FAIL: $verdict; own checks above"
+    exit 1
+fi
+echo "MAKE SIGNOFF PASS: $verdict"
