@@ -53,14 +53,43 @@ proc pin_latency {name} {
 }
 
 # ---------------------------------------------------------------- taps
-# Every clock buffer of the clk_core tree, with its output arrival.
+# Every clock buffer of the clk_core tree ahead of the clock gates, with its
+# output arrival. A gated branch stops while its unit idles, so an SRAM
+# must never hang on one.
+proc ungated_core_buffer {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set master [[$inst getMaster] getName]
+        if {![regexp {__(clkbuf|buf|clkinv|inv)_} $master]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq "clk_core"}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst $driver
+    }
+    return 0
+}
+
 set taps {}
 foreach inst [$block getInsts] {
     if {![string match *__clkbuf_* [[$inst getMaster] getName]]} {
         continue
     }
     set output [$inst findITerm X]
-    if {[$output getNet] eq "NULL"} {
+    if {[$output getNet] eq "NULL" || ![ungated_core_buffer $inst]} {
         continue
     }
     set name [$inst getName]
@@ -68,15 +97,33 @@ foreach inst [$block getInsts] {
     dict set taps $name [list [get_property [get_pins $name/X] arrival_max_rise] $x $y [$output getNet]]
 }
 if {![dict size $taps]} {
-    error "post_cts: no clock buffers found"
+    error "post_cts: no ungated clk_core clock buffers found"
 }
+puts "post_cts: [dict size $taps] ungated clk_core tree buffers"
 
 # ---------------------------------------------------------------- schedule
 set mean [register_latency]
 puts [format "post_cts: mean clk_core register latency %.3f ns (slow corner)" $mean]
 
-foreach held $::sram_clock_pins {
-    lassign $held inst_name pin_name old_net
+# The SRAM clock pins left open by flow/pre_cts.tcl
+set held {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin {clk0 clk1} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+            lappend held [list [$inst getName] $pin]
+        }
+    }
+}
+if {![llength $held]} {
+    error "post_cts: no open SRAM clock pin found"
+}
+
+foreach pin_entry $held {
+    lassign $pin_entry inst_name pin_name
     set sink "$inst_name/$pin_name"
     set offset ""
     dict for {pattern value} $plan {
@@ -147,7 +194,7 @@ foreach held $::sram_clock_pins {
         if {$best eq "" || abs($latency - $target) < abs([lindex $best 1] - $target)} {
             set best [list $choice $latency]
         }
-        if {abs($latency - $target) < 0.05} {
+        if {abs($latency - $target) < 0.06} {
             break
         }
         set delay_guess [expr {$latency - $arrival - 0.0004 * $distance}]

@@ -4,11 +4,11 @@
 #
 # The tree builder balances macro clock pins with the registers. The SRAM
 # clock pins are scheduled early instead, so they are taken off clk_core
-# here and hung on the built tree by flow/post_cts.tcl.
+# here, left open, and hung on the built tree by flow/post_cts.tcl.
 
 set block [ord::get_db_block]
 
-set ::sram_clock_pins {}
+set held 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -21,10 +21,10 @@ foreach inst [$block getInsts] {
         if {[[$iterm getNet] getSigType] ne "CLOCK" && [[$iterm getNet] getName] ne "clk_core"} {
             continue
         }
-        lappend ::sram_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
+        incr held
         $iterm disconnect
     }
 }
-puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins held out of the tree"
+puts "pre_cts: $held SRAM clock pins held out of the tree"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
