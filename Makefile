@@ -37,4 +37,4 @@ signoff:
 ci: ci-signoff ci-flow
 
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci

@@ -144,6 +144,17 @@ set_input_delay  {*}$ring_ref -min 0.0                         $ring_scan_in
 set_output_delay {*}$ring_ref -max [expr {0.5 * $ring_period}] $ring_scan_out
 set_output_delay {*}$ring_ref -min 0.0                         $ring_scan_out
 
+# ---------------------------------------------------------------- flow only
+# The flow runs one mode with scan_en and test_mode free, so that the shift
+# paths into SCD get hold repair. Both pins are static in the functional
+# mode, and the shift mode, where they are held at 1, times the chains at
+# 25 MHz. Their setup paths into the clk_pl and clk_ring domains would
+# otherwise count as crossings and be repaired against 12 ns, so the flow
+# leaves them out. Sign-off sets a mode and never reads this exception.
+if {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)]} {
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
 # ============================================================================
 # Asynchronous inputs and clock crossings
 # ============================================================================
