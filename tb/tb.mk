@@ -6,7 +6,35 @@ TB_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TB_ROOT := $(abspath $(TB_DIR)/..)
 VER_SIM  = $(TB_ROOT)/build/ver_sim
 
-.PHONY: scan-sim scan-sim-fault
+.PHONY: xprop-sim xprop-sim-fault scan-sim scan-sim-fault
+
+# ---------------------------------------------------------------- four-state reset simulation
+# XPROP_CYCLES counts core cycles after RUN. The first page reaches the
+# stream after about 100000, a minute of Icarus, so the default stops short
+# of it. The fault cases fail within a few cycles of reset.
+XPROP_CYCLES       ?= 24000
+XPROP_FAULT_CYCLES ?= 2000
+XPROP_CASES   = $(wildcard $(TB_ROOT)/tests/cases/xprop_*)
+
+xprop-sim:
+	$(TB_DIR)/xprop/run_xprop.sh $(VER_SIM)/xprop/base $(XPROP_CYCLES)
+
+# Each case patches a copy of the RTL and must fail on the outputs listed
+# in its expect file
+xprop-sim-fault:
+	@test -n "$(XPROP_CASES)" || { echo "FAULT CASES xprop: none found"; exit 1; }
+	@for case in $(XPROP_CASES); do \
+	    name=$$(basename $$case); out=$(VER_SIM)/xprop/$$name; log=$$out.log; \
+	    mkdir -p $(VER_SIM)/xprop; \
+	    if $(TB_DIR)/xprop/run_xprop.sh $$out $(XPROP_FAULT_CYCLES) $$case/*.patch > $$log 2>&1; then \
+	        echo "FAULT CASE $$name: the check passed, so it misses the fault ($$log)"; exit 1; \
+	    fi; \
+	    grep -q "^XPROP FAIL" $$log || { echo "FAULT CASE $$name: no verdict ($$log)"; exit 1; }; \
+	    while read -r signal; do \
+	        grep -q "^unknown $$signal " $$log || { echo "FAULT CASE $$name: $$signal not reported ($$log)"; exit 1; }; \
+	    done < $$case/expect; \
+	    echo "FAULT CASE $$name: failed as expected on $$(paste -sd, $$case/expect)"; \
+	done
 
 # ---------------------------------------------------------------- scan shift simulation
 # The database must have its chains stitched (placement or later)
