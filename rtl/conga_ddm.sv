@@ -393,6 +393,11 @@ module conga_ddm #(
     logic [3:0]        hold_shift;
 
     for (genvar r = 0; r < 4; r++) begin : g_rep
+        logic [7:0] bb_rdata;
+
+        // Replicas 0 and 2 read on port 0, 1 and 3 on port 1
+        assign bb_rdata = (r % 2 == 0) ? bb_p0_rdata : bb_p1_rdata;
+
         replica_gen #(
             .REPLICA (r)
         ) u_replica (
@@ -415,7 +420,7 @@ module conga_ddm #(
             .decided_count (decided_count),
             .bb_en         (rep_bb_en[r]),
             .bb_addr       (rep_bb_addr[r]),
-            .bb_rdata      ((r % 2 == 0) ? bb_p0_rdata : bb_p1_rdata),
+            .bb_rdata      (bb_rdata),
             .rep_value     (rep_chip[r]),
             .rep_carrier   (rep_carrier[r])
         );

@@ -231,13 +231,24 @@ module loop_unit (
     // register halves and the loop bit are selected into flops the cycle
     // before their use, to keep the channel multiplexers out of the adders'
     // cycle.
+    logic [1:0][31:0] slot_acc;
+    logic [31:0]      slot_carr;
+    logic [31:0]      slot_code;
+
+    assign slot_acc  = loop_acc[slot_age3];
+    assign slot_carr = ch_carr_reg[slot_age3];
+    assign slot_code = ch_code_reg[slot_age3];
+
     always_ff @(posedge clk) begin
         closed <= ch_loop[slot_age3];
-        for (int l = 0; l < 2; l++) begin
-            acc_half[l] <= frame_cycle[0] ? loop_acc[slot_age3][l][31:16] : loop_acc[slot_age3][l][15:0];
+        reg_half[0] <= frame_cycle[0] ? slot_carr[31:16] : slot_carr[15:0];
+        reg_half[1] <= frame_cycle[0] ? slot_code[31:16] : slot_code[15:0];
+    end
+
+    for (genvar l = 0; l < 2; l++) begin : g_acc_half
+        always_ff @(posedge clk) begin
+            acc_half[l] <= frame_cycle[0] ? slot_acc[l][31:16] : slot_acc[l][15:0];
         end
-        reg_half[0] <= frame_cycle[0] ? ch_carr_reg[slot_age3][31:16] : ch_carr_reg[slot_age3][15:0];
-        reg_half[1] <= frame_cycle[0] ? ch_code_reg[slot_age3][31:16] : ch_code_reg[slot_age3][15:0];
     end
 
     // An open loop adds neither term, so its word is the register itself
@@ -245,8 +256,8 @@ module loop_unit (
         assign prop_term[l] = closed ? 32'($signed(prop[l])) : 32'd0;
     end
 
-    always_ff @(posedge clk) begin
-        for (int l = 0; l < 2; l++) begin
+    for (genvar l = 0; l < 2; l++) begin : g_filter
+        always_ff @(posedge clk) begin
             case (frame_cycle)
                 3'd0: begin
                     integral[l] <= 32'($signed(loop_error[l])) >>> gain_int[l];
@@ -290,9 +301,9 @@ module loop_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int c = 0; c < 8; c++) begin
-            for (int l = 0; l < 2; l++) begin
+    for (genvar c = 0; c < 8; c++) begin : g_acc
+        for (genvar l = 0; l < 2; l++) begin : g_loop
+            always_ff @(posedge clk) begin
                 if (acc_low_load[c]) begin
                     loop_acc[c][l][15:0] <= acc_data[l];
                 end
@@ -315,12 +326,19 @@ module loop_unit (
     assign upd_carr_word = word[0];
     assign upd_code_word = word[1];
 
-    // Newest epoch and bit are read only while the decided count is above 0
-    always_ff @(posedge clk) begin
-        for (int c = 0; c < 8; c++) begin
-            if (upd_strobe[c]) begin
-                newest_epoch[c] <= result[3][10:1];
-                newest_bit[c]   <= result[3][0];
+    // Newest epoch and bit are used only while the decided count is above 0,
+    // but the replicas compare the epoch before they look at the count, so
+    // they are reset to keep an unknown out of the bit-buffer selects.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            newest_epoch <= '0;
+            newest_bit   <= '0;
+        end else begin
+            for (int c = 0; c < 8; c++) begin
+                if (upd_strobe[c]) begin
+                    newest_epoch[c] <= result[3][10:1];
+                    newest_bit[c]   <= result[3][0];
+                end
             end
         end
     end

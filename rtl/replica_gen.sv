@@ -66,7 +66,7 @@ module replica_gen #(
                  follow_newest, follow_bit, follow_count} =
                     {follow_m, follow_i, follow_frac, follow_prn, follow_jump,
                      follow_newest, follow_bit, follow_count}
-                    | {ch_m[c], ch_i[c], ch_f[c][31:16], ch_prn[c], ch_jump[c],
+                    | {ch_m[c], ch_i[c], 16'(ch_f[c] >> 16), ch_prn[c], ch_jump[c],
                        newest_epoch[c], newest_bit[c], decided_count[c]};
             end
         end

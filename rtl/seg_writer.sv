@@ -98,13 +98,16 @@ module seg_writer #(
     logic        write_pending;
     logic [6:0]  write_slot;
     logic [31:0] write_word;
+    logic [14:0] row_sum;
+
+    assign row_sum = hold_sum[row];
 
     always_ff @(posedge clk) begin
         if (taking && !take_i) begin
-            q_sum <= hold_sum[row];
+            q_sum <= row_sum;
         end
         if (taking && take_i) begin
-            write_word <= {hold_sum[row][14], hold_sum[row], q_sum[14], q_sum};
+            write_word <= {row_sum[14], row_sum, q_sum[14], q_sum};
         end
     end
 

@@ -293,21 +293,22 @@ module track_channel (
     end
 
     always_ff @(posedge gclk) begin
-        if (start) begin
-            sums <= '0;
-        end else if (correlate && (frame_cycle == 3'd1)) begin
-            if (prompt_epoch) begin
-                dump_sums <= sums;
-            end
-            for (int k = 0; k < 6; k++) begin
+        if (!start && correlate && (frame_cycle == 3'd1) && prompt_epoch) begin
+            dump_sums <= sums;
+        end
+    end
+
+    for (genvar k = 0; k < 6; k++) begin : g_sum
+        always_ff @(posedge gclk) begin
+            if (start) begin
+                sums[k] <= '0;
+            end else if (correlate && (frame_cycle == 3'd1)) begin
                 if (prompt_epoch) begin
                     {sum_carry[k], sums[k][9:0]} <= {1'b0, products[k][9:0]};
                 end else begin
                     {sum_carry[k], sums[k][9:0]} <= {1'b0, sums[k][9:0]} + {1'b0, products[k][9:0]};
                 end
-            end
-        end else if (correlate && (frame_cycle == 3'd2)) begin
-            for (int k = 0; k < 6; k++) begin
+            end else if (correlate && (frame_cycle == 3'd2)) begin
                 if (prompt_epoch) begin
                     sums[k][18:10] <= products[k][18:10];
                 end else begin
