@@ -27,4 +27,20 @@ foreach inst [$block getInsts] {
 }
 puts "pre_cts: $held SRAM clock pins held out of the tree"
 
+# ---------------------------------------------------------------- port buffers
+# Each clock port drives one strong buffer just inside the core. Without it
+# the port's driver (buf_4 in the SDC) pulls the long wire to the tree's
+# root, which cost about 0.9 ns and a 1.1 ns slew at ss on clk_core.
+set dbu  [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set edge [expr {5 * $dbu}]
+foreach clock {clk_core clk_pl clk_ring} {
+    set box [[$block findBTerm $clock] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $edge), [$core xMax] - $edge)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $edge), [$core yMax] - $edge)}]
+    insert_buffer -net $clock -buffer_cell sky130_fd_sc_hd__buf_16 \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${clock}_port_buf -net_name ${clock}_tree
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
