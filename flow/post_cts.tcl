@@ -147,7 +147,7 @@ foreach pin_entry $held {
         set pin_y $avg_y
     }
 
-    set buffer [odb::dbInst_create $block $sram_buffer sram_clock_[string map {/ _} $inst_name]_$pin_name]
+    set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buf_[string map {/ _} $inst_name]_$pin_name]
     set net    [odb::dbNet_create $block sram_clock_[string map {/ _} $inst_name]_$pin_name]
     $net setSigType CLOCK
     $iterm connect $net

@@ -39,8 +39,10 @@ if ! $make_flow final > "$own/flow.log" 2>&1; then
 fi
 
 # ---------------------------------------------------------------- own checks
-check floorplan        $make_flow check-floorplan CHECK_PLACED=build/flow/results/sky130hd/conga_ddm/$variant/6_final.odb
-check floorplan_faults $make_flow check-floorplan-fault CHECK_PLACED=build/flow/results/sky130hd/conga_ddm/$variant/6_final.odb
+results_dir=build/flow/results/sky130hd/conga_ddm/$variant
+check floorplan        $make_flow check-floorplan CHECK_PLACED=$results_dir/6_final.odb
+check floorplan_faults $make_flow check-floorplan-fault CHECK_PLACED=$results_dir/6_final.odb
+check macro_routes     $make_flow check-macro-routes TRIAL_DIR=$root/$results_dir
 check clocks           $make_flow check-clocks
 check clocks_fault     $make_flow check-clocks-fault
 check hold_area        $make_flow check-hold-area
