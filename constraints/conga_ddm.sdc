@@ -41,6 +41,15 @@ if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# ---------------------------------------------------------------- test pins
+# In functional operation both test pins are held low, so the reset
+# synchronizers are in the path and no flop shifts. The flow itself sets no
+# mode and leaves the pins free (see the end of the port section).
+if {$sdc_mode eq "func" && ([info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)])} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
 # ---------------------------------------------------------------- scan shift
 if {$sdc_mode eq "shift"} {
     # Shift mode holds scan_en and test_mode high, so every flop shifts and

@@ -47,3 +47,38 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_ring.hs_req", "u_cfg_regs.hs_ack", "u_fifo.wr_gray", "u_fifo.rd_gray"]
+reason = "four-phase request and acknowledge of the ring handshake, and the Gray pointers of the DDM FIFO, each through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_cfg_regs.core_active", "u_fifo.wr_alive", "u_fifo.rd_alive"]
+reason = "reset state of one domain, synchronized into the other, where it clears the handshake or stops the FIFO side"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_pl_n", "rst_ring_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the reset synchronizer of the domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_ring.hs_addr", "u_cfg_ring.hs_write", "u_cfg_ring.hs_wdata"]
+reason = "held address and data of a ring write, stable while the request is up, taken only after the request's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_regs.hs_rdata"]
+reason = "held status word, stable while the acknowledge is up, taken only after the acknowledge's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.storage"]
+reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
