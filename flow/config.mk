@@ -70,6 +70,9 @@ export WEST_GAP_UM        = 20
 export COLUMN_GAP_UM      = 60
 export MIN_CHANNEL_UM     = 60
 
+# Tracking and correlator logic fenced into the west zone (flow/regions.tcl)
+export WEST_FENCE ?= 0
+
 # Largest cell density in channels N and S, in percent (100: no cap)
 export CHANNEL_MAX_DENSITY ?= 100
 

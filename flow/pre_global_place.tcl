@@ -17,3 +17,7 @@ repair_design -pre_placement
 puts "pre_global_place: [expr {[llength [[ord::get_db_block] getInsts]] - $count}] port and fanout buffers"
 
 global_connect
+
+if {$::env(WEST_FENCE)} {
+    source [file join [file dirname [info script]] regions.tcl]
+}

@@ -543,6 +543,13 @@ proc next_flop {net} {
             }
         }
     }
+    # A chain's last flop can also drive a functional output, so a scan
+    # output reached this way is taken first.
+    foreach port $ports {
+        if {[string match port:scan_out* $port]} {
+            return $port
+        }
+    }
     return [lindex $ports 0]
 }
 
