@@ -128,7 +128,13 @@ export SKEW_PLAN              = $(PROJECT_ROOT)/flow/skew_schedule.csv
 
 # ---------------------------------------------------------------- routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Timing is repaired after the tree at both corners. The stock repair with
+# global-route parasitics placed wire buffers over the DDM banks, where the
+# legalizer could not place them (DPL-0036 on run base).
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION ?= 64
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export USE_FILL = 1

@@ -51,6 +51,7 @@ check scan_sim         $make_flow scan-sim
 check scan_sim_fault   $make_flow scan-sim-fault
 check xprop_sim        $make_flow xprop-sim
 check xprop_sim_fault  $make_flow xprop-sim-fault
+check views            $make_flow views
 
 # ---------------------------------------------------------------- sign-off
 echo "==== signoff run"
