@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     SRAM_VIEW_DIR=$(SRAM_VIEW_DIR) \
     RTL_FILES="$(addprefix $(PROJECT_ROOT)/,$(rtl_files))"
 
-.PHONY: sram-views synth floorplan gpl place place-repair cts route final views flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow
+.PHONY: sram-views synth floorplan gpl place place-repair cts route final views grt-own route-own final-own flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow
 
 # ---------------------------------------------------------------- SRAM views
 $(SRAM_VIEW_DIR)/.done: $(FLOW_DIR)/sram_views.tcl
@@ -65,6 +65,24 @@ place-repair: sram-views
 # route (5_route) and the final database with fill and GDS (6_final)
 cts: sram-views
 	$(ORFS) cts
+
+GRT_ANTENNA_REPAIR ?= 0
+
+# Global route of the tree database by flow/global_route.tcl, then detailed
+# route, fill and GDS by the stock steps
+grt-own:
+	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
+	    MIN_CLK_ROUTING_LAYER=met3 FASTROUTE_TCL=$(FLOW_DIR)/fastroute.tcl GRT_ANTENNA_REPAIR=$(GRT_ANTENNA_REPAIR) \
+	    $(OPENROAD_CHECK) $(FLOW_DIR)/global_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_grt.log; \
+	    test -f $(FLOW_RESULTS)/5_1_grt.odb
+
+route-own: grt-own
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final-own: route-own
+	$(ORFS) SKIP_REPORT_METRICS=1 do-finish
+	$(ORFS) do-gds
 
 route: sram-views
 	$(ORFS) route
