@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     SRAM_VIEW_DIR=$(SRAM_VIEW_DIR) \
     RTL_FILES="$(addprefix $(PROJECT_ROOT)/,$(rtl_files))"
 
-.PHONY: sram-views synth floorplan gpl place place-repair cts route final views grt-own route-own final-own flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow
+.PHONY: sram-views synth floorplan gpl place place-repair cts final views grt-own route-own final-own flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow
 
 # ---------------------------------------------------------------- SRAM views
 $(SRAM_VIEW_DIR)/.done: $(FLOW_DIR)/sram_views.tcl
@@ -61,10 +61,13 @@ place: sram-views
 place-repair: sram-views
 	$(ORFS) $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 
-# Later stages: the clock tree (4_cts), global route (5_1_grt), detailed
-# route (5_route) and the final database with fill and GDS (6_final)
+# Later stages: the clock tree (4_cts), then global route by the project's
+# own step, detailed route, fill and GDS (6_final)
 cts: sram-views
 	$(ORFS) cts
+
+final: cts
+	$(MAKE) --no-print-directory final-own
 
 GRT_ANTENNA_REPAIR ?= 0
 
@@ -83,12 +86,6 @@ route-own: grt-own
 final-own: route-own
 	$(ORFS) SKIP_REPORT_METRICS=1 do-finish
 	$(ORFS) do-gds
-
-route: sram-views
-	$(ORFS) route
-
-final: sram-views
-	$(ORFS) finish
 
 # Restart one stage from the database before it, for example
 # make flow-redo STAGE=2_1_floorplan

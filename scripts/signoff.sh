@@ -31,8 +31,11 @@ check() {
 }
 
 # ---------------------------------------------------------------- build
+# SIGNOFF_BUILD=0 judges the variant's existing build without remaking it.
 echo "==== flow $variant to GDS"
-if ! $make_flow final > "$own/flow.log" 2>&1; then
+if [ "${SIGNOFF_BUILD:-1}" = 0 ]; then
+    echo "build skipped: judging the existing $variant build" | tee "$own/flow.log"
+elif ! $make_flow final > "$own/flow.log" 2>&1; then
     tail -n 20 "$own/flow.log"
     echo "SIGNOFF BUILD FAIL: the flow stopped ($own/flow.log)"
     exit 1
