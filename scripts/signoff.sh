@@ -41,6 +41,12 @@ elif ! $make_flow final > "$own/flow.log" 2>&1; then
     exit 1
 fi
 
+# ---------------------------------------------------------------- sign-off
+# The sign-off run and the own checks read the same build, side by side.
+echo "==== signoff run"
+signoff run signoff/conga_ddm.toml -D variant="$variant" -j "$jobs" --out "$out" > "$own/signoff.log" 2>&1 &
+signoff_pid=$!
+
 # ---------------------------------------------------------------- own checks
 results_dir=build/flow/results/sky130hd/conga_ddm/$variant
 check floorplan        $make_flow check-floorplan CHECK_PLACED=$results_dir/6_final.odb
@@ -56,9 +62,7 @@ check xprop_sim        $make_flow xprop-sim
 check xprop_sim_fault  $make_flow xprop-sim-fault
 check views            $make_flow views
 
-# ---------------------------------------------------------------- sign-off
-echo "==== signoff run"
-signoff run signoff/conga_ddm.toml -D variant="$variant" -j "$jobs" --out "$out" > "$own/signoff.log" 2>&1
+wait $signoff_pid
 status=$?
 tail -n 40 "$own/signoff.log"
 
