@@ -51,7 +51,7 @@ signoff_pid=$!
 results_dir=build/flow/results/sky130hd/conga_ddm/$variant
 check floorplan        $make_flow check-floorplan CHECK_PLACED=$results_dir/6_final.odb
 check floorplan_faults $make_flow check-floorplan-fault CHECK_PLACED=$results_dir/6_final.odb
-check macro_routes     $make_flow check-macro-routes TRIAL_DIR=$root/$results_dir
+check macro_routes     $make_flow check-macro-routes TRIAL_DIR=$root/$results_dir TRIAL_ENV="CHECK_DB=$root/$results_dir/5_1_grt.odb CHECK_LOG=$root/build/flow/logs/sky130hd/conga_ddm/$variant/5_1_grt.log"
 check clocks           $make_flow check-clocks
 check clocks_fault     $make_flow check-clocks-fault
 check hold_area        $make_flow check-hold-area

@@ -4,6 +4,7 @@
 
 include = "signoff/conga_ddm.limits.toml"
 design  = "design.json"
+patience = 4
 
 [vars]
 variant = "base"
