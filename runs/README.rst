@@ -19,6 +19,8 @@ t16        a3a39a3   global rt.  --         --        --           2,400     -- 
 c45        a3a39a3   global rt.  +0.143 ns  0         --           2,168     --     --          trial_route.rst
 c35        a3a39a3   global rt.  +0.037 ns  0         --           2,385     --     --          trial_route.rst
 m1         a3a39a3   global rt.  -2.34 ns   -18.5     +0.36/+0.08  11,896    --     --          trial_route.rst
+p1         8267f7e   global rt.  +0.014 ns  0         +0.019       7,127     --     --          first_pass.rst
+base       frozen    routed      -3.10 ns   -596.8    -0.49/-0.31  1,500     107,646  --        first_pass.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
 WNS of the global-route rows is the placed figure of the same run. Cell
