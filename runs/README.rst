@@ -20,9 +20,11 @@ c45        a3a39a3   global rt.  +0.143 ns  0         --           2,168     -- 
 c35        a3a39a3   global rt.  +0.037 ns  0         --           2,385     --     --          trial_route.rst
 m1         a3a39a3   global rt.  -2.34 ns   -18.5     +0.36/+0.08  11,896    --     --          trial_route.rst
 p1         8267f7e   global rt.  +0.014 ns  0         +0.019       7,127     --     --          first_pass.rst
-base       frozen    routed      -3.10 ns   -596.8    -0.49/-0.31  1,500     107,646  --        first_pass.rst
+base       frozen    routed      -3.10 ns   -596.8    -0.49/-0.31  1,500     108k   --          first_pass.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
-WNS of the global-route rows is the placed figure of the same run. Cell
+WNS of the global-route rows is the placed figure of the same run; for p1
+and base it is the figure after the tree, and base's DRC count is the
+router's 107,646 violations after two iterations. Cell
 area is standard-cell area with taps and repair buffers, from the
 floorplan check's utilization of the free core area.
