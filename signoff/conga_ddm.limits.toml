@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "sky130hd"
-cells = 76000                      # ceiling: twice the planned 38,000
+cells = 76000                      # size basis: the size check allows 1.5 times this (114,000)
 
 [limits]
 ir_drop_pct = 3                    # static drop per rail
@@ -95,3 +95,8 @@ macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 8.0, sky130_sram_1kbyte_1rw1r_3
 [[goal]]
 figure = "bench_segment_cycles"
 max = 5115
+
+# Outline at RTL freeze: 46% of the free core in a 3:2 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 4021500                      # 2,455.94 x 1,637.44 um
