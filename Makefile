@@ -12,6 +12,7 @@ include flow/flow.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include tb/tb.mk
+include scripts/views.mk
 
 # ---------------------------------------------------------------- function
 bench:

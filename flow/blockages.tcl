@@ -34,16 +34,27 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------- halos
 # A hard halo round every macro, wider on the west face of the east block.
 # Inside the core edges the halo is the routing margin for the port-1 ties.
+# A macro within the edge gap of a core edge keeps the whole strip to that
+# edge free for its pins' routes.
+set edge_gap [expr {round($::env(BITBUF_EDGE_UM) * $dbu) + $halo}]
 dict for {role box} $macros {
     set west_halo $halo
     if {$role in {u_ddm0 u_ddm2 u_coh0}} {
         set west_halo $west_gap
     }
+    set x0 [expr {[$box xMin] - $west_halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    if {[$box xMin] - [$core xMin] <= $edge_gap} {
+        set x0 [$core xMin]
+    }
+    if {[$core yMax] - [$box yMax] <= $edge_gap} {
+        set y1 [$core yMax]
+    }
     blockage \
-        [expr {max([$box xMin] - $west_halo, [$core xMin])}] \
+        [expr {max($x0, [$core xMin])}] \
         [expr {max([$box yMin] - $halo, [$core yMin])}] \
         [expr {[$box xMax] + $halo}] \
-        [expr {[$box yMax] + $halo}]
+        $y1
 }
 
 # ---------------------------------------------------------------- column gap

@@ -102,11 +102,29 @@ set west_zone_width [expr {$west_zone_x1 - $core_x0}]
 set segment_x [snap_down [expr {$west_zone_x1 - $halo - $segment_width}] $core_x0 $site_width]
 lappend placements u_segbuf $segment_x $south_y MX
 
-# The bit buffer stands free in the middle of the west zone, port 0 facing
-# north to the loop unit and port 1 south to the replica heads.
-set bit_x [snap_down [expr {$core_x0 + ($west_zone_width - $bit_width) / 2.0}] $core_x0 $site_width]
-set bit_y [snap_down [expr {$core_y0 + ($core_height - $bit_height) / 2.0}] $core_y0 $row_height]
-lappend placements u_bitbuf $bit_x $bit_y MX
+# The bit buffer either stands free in the middle of the west zone (port 0
+# facing north to the loop unit, port 1 south to the replica heads) or sits
+# in its north-west corner. In the corner its port-0 data face south into
+# the zone and its port-1 face east, and the pins on its north and west
+# faces leave through routing gaps to the core edges.
+set bit_site $::env(BITBUF_SITE)
+set bit_edge $::env(BITBUF_EDGE_UM)
+switch -- $bit_site {
+    centre {
+        set bit_x [snap_down [expr {$core_x0 + ($west_zone_width - $bit_width) / 2.0}] $core_x0 $site_width]
+        set bit_y [snap_down [expr {$core_y0 + ($core_height - $bit_height) / 2.0}] $core_y0 $row_height]
+        set bit_orient MX
+    }
+    northwest {
+        set bit_x [snap_up [expr {$core_x0 + $bit_edge}] $core_x0 $site_width]
+        set bit_y [snap_down [expr {$core_y1 - $bit_edge - $bit_height}] $core_y0 $row_height]
+        set bit_orient R0
+    }
+    default {
+        error "floorplan: BITBUF_SITE $bit_site is neither centre nor northwest"
+    }
+}
+lappend placements u_bitbuf $bit_x $bit_y $bit_orient
 
 if {$bit_x - $core_x0 < 2 * $halo || $segment_x - $core_x0 < 2 * $halo} {
     error [format "floorplan: the west zone of %.1f um is too narrow for the buffers" $west_zone_width]
@@ -150,7 +168,11 @@ set channel_n_y0 [expr {$middle_y + $big_height}]
 set channel_n_y1 $north_y
 set west_region  [format "left:%.0f-%.0f"   [expr {0.3 * $die_height}] [expr {0.7 * $die_height}]]
 set east_region  [format "right:%.0f-%.0f"  [expr {$channel_n_y0 + 5}] [expr {$channel_n_y1 - 5}]]
-set north_region [format "top:%.0f-%.0f"    [expr {$core_x0 + 20}] [expr {$west_zone_x1 - 20}]]
+set north_x0 [expr {$core_x0 + 20}]
+if {$bit_site eq "northwest"} {
+    set north_x0 [expr {$bit_x + $bit_width + $halo + 20}]
+}
+set north_region [format "top:%.0f-%.0f"    $north_x0 [expr {$west_zone_x1 - 20}]]
 set south_region [format "bottom:%.0f-%.0f" [expr {$core_x0 + 20}] [expr {$segment_x - $halo - 20}]]
 
 set_io_pin_constraint -pin_names $west_pins  -region $west_region

@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     SRAM_VIEW_DIR=$(SRAM_VIEW_DIR) \
     RTL_FILES="$(addprefix $(PROJECT_ROOT)/,$(rtl_files))"
 
-.PHONY: sram-views synth floorplan gpl place place-repair cts final views grt-own route-own final-own flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow
+.PHONY: sram-views synth floorplan gpl place place-repair cts final grt-own route-own final-own flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow
 
 # ---------------------------------------------------------------- SRAM views
 $(SRAM_VIEW_DIR)/.done: $(FLOW_DIR)/sram_views.tcl
@@ -216,26 +216,3 @@ check-macro-routes-fault:
 	grep -q "^FAIL macro pin u_coh0/u_macro/addr0\[0\]" $$log || \
 	    { echo "FAULT CASE macro_route_missing: no failure on u_coh0/u_macro/addr0[0] ($$log)"; exit 1; }; \
 	echo "FAULT CASE macro_route_missing: failed as expected on u_coh0/u_macro/addr0[0]"
-
-# ---------------------------------------------------------------- hand-off views
-# GDS, abstract LEF, netlist with the scan chains, SPEF, SDC per mode and a
-# timing model per corner and mode, each corner in a session of its own.
-VIEW_DIR  ?= $(PROJECT_ROOT)/build/views/$(FLOW_VARIANT)
-VIEW_DB   ?= $(FLOW_RESULTS)/6_final.odb
-VIEW_SPEF ?= $(VIEW_DIR)/conga_ddm.spef
-
-$(VIEW_SPEF): $(VIEW_DB)
-	mkdir -p $(VIEW_DIR)
-	CLOCK_DB=$(VIEW_DB) CLOCK_RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules CLOCK_SPEF=$@ \
-	    $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/clock_extract.tcl > $(VIEW_DIR)/extract.log 2>&1
-
-views: $(VIEW_SPEF) | $(SRAM_VIEW_DIR)/.done
-	@for corner in ss ff; do for mode in func shift; do \
-	    test $$corner = ss && libs="$(SLOW_LIBS)" || libs="$(FAST_LIBS)"; \
-	    VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_MODE=$$mode \
-	    VIEW_OUT=$(VIEW_DIR) VIEW_SDC=$(PROJECT_ROOT)/constraints/conga_ddm.sdc \
-	        $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/write_views.tcl > $(VIEW_DIR)/views_$${corner}_$$mode.log 2>&1 \
-	        || { echo "views: $$corner $$mode failed ($(VIEW_DIR)/views_$${corner}_$$mode.log)"; exit 1; }; \
-	done; done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/conga_ddm.gds
-	ls $(VIEW_DIR)
