@@ -9,8 +9,9 @@
 #   CHECK_PATCH      optional Tcl applied to the placed database first
 #   CHECK_STAGE      gpl (cells not yet on rows) or placed, the default
 #
-# Every rule prints PASS or FAIL. A missing input fails, and so does any
-# error inside a rule. The last line is FLOORPLAN CHECK PASS or FAIL.
+# Every rule prints PASS or FAIL. A missing or unreadable input fails, and
+# so do a patch that does not apply and a chain trace that stops. The last
+# line is FLOORPLAN CHECK PASS or FAIL.
 
 set failures 0
 
@@ -117,13 +118,21 @@ set west_gap   [dict get $settings WEST_GAP_UM]
 set column_gap [dict get $settings COLUMN_GAP_UM]
 set min_channel [dict get $settings MIN_CHANNEL_UM]
 
-read_db $::env(CHECK_PLACED)
+if {[catch {read_db $::env(CHECK_PLACED)} message]} {
+    result 0 inputs "$::env(CHECK_PLACED) not read: $message"
+    finish
+}
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
 
+# A fault case whose patch stops part way has planted no known fault, so
+# the check ends there and the case is not counted as caught.
 if {[info exists ::env(CHECK_PATCH)] && $::env(CHECK_PATCH) ne ""} {
     puts "patch: $::env(CHECK_PATCH)"
-    source $::env(CHECK_PATCH)
+    if {[catch {source $::env(CHECK_PATCH)} message]} {
+        result 0 patch "not applied: $message"
+        finish
+    }
 }
 
 set core [box_of [$block getCoreArea]]
@@ -434,7 +443,7 @@ result [expr {![llength $high_wires]}] "signal wires" \
 # ============================================================================
 
 proc clock_root {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
         }
@@ -525,6 +534,9 @@ foreach inst $scan_flops {
 # The next flop on a chain: the SCD pin reached from a net through buffers
 # only, or else the output port reached that way.
 proc next_flop {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
     set nets [list $net]
     set ports {}
     for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
@@ -567,26 +579,31 @@ if {$stitched == 0} {
     set chained 0
     set faults {}
     dict for {index domain} $domains {
-        set port [$block findBTerm "scan_in\[$index\]"]
         set length 0
-        set step [next_flop [$port getNet]]
-        while {$step ne "" && ![string match port:* $step]} {
-            incr length
-            set root [clock_root [[$step findITerm CLK] getNet]]
-            if {$root ne $domain} {
-                lappend faults "chain $index: [$step getName] on $root"
+        set step ""
+        set traced [catch {
+            set port [$block findBTerm "scan_in\[$index\]"]
+            set step [next_flop [$port getNet]]
+            while {$step ne "" && ![string match port:* $step]} {
+                incr length
+                set root [clock_root [[$step findITerm CLK] getNet]]
+                if {$root ne $domain} {
+                    lappend faults "chain $index: [$step getName] on $root"
+                }
+                set q [$step findITerm Q]
+                if {$q eq "NULL"} {
+                    set q [$step findITerm Q_N]
+                }
+                set step [next_flop [$q getNet]]
+                if {$length > [llength $scan_flops]} {
+                    lappend faults "chain $index loops"
+                    break
+                }
             }
-            set q [$step findITerm Q]
-            if {$q eq "NULL"} {
-                set q [$step findITerm Q_N]
-            }
-            set step [next_flop [$q getNet]]
-            if {$length > [llength $scan_flops]} {
-                lappend faults "chain $index loops"
-                break
-            }
-        }
-        if {$step ne "port:scan_out\[$index\]"} {
+        } message]
+        if {$traced} {
+            lappend faults "chain $index: trace stopped after $length flops ($message)"
+        } elseif {$step ne "port:scan_out\[$index\]"} {
             lappend faults "chain $index ends at '$step' after $length flops"
         }
         incr chained $length
