@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     SRAM_VIEW_DIR=$(SRAM_VIEW_DIR) \
     RTL_FILES="$(addprefix $(PROJECT_ROOT)/,$(rtl_files))"
 
-.PHONY: sram-views synth floorplan gpl place place-repair cts final grt-own route-own final-own flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow
+.PHONY: sram-views synth floorplan gpl place place-repair cts final grt-own route-own final-own gds-own flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow
 
 # ---------------------------------------------------------------- SRAM views
 $(SRAM_VIEW_DIR)/.done: $(FLOW_DIR)/sram_views.tcl
@@ -85,7 +85,17 @@ route-own: grt-own
 
 final-own: route-own
 	$(ORFS) SKIP_REPORT_METRICS=1 do-finish
-	$(ORFS) do-gds
+	$(MAKE) --no-print-directory gds-own
+
+# The GDS step reads the platform's KLayout table with the fill layers
+# mapped to the kit's (flow/fill_layers.py). The platform sets the table
+# after config.mk, so it is passed on the command line.
+FILL_LYT = $(FLOW_WORK)/objects/sky130hd/conga_ddm/$(FLOW_VARIANT)/sky130hd_fill.lyt
+
+gds-own:
+	mkdir -p $(dir $(FILL_LYT)) $(FLOW_LOGS)
+	$(PYTHON_EXE) $(FLOW_DIR)/fill_layers.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(FILL_LYT)
+	$(ORFS) KLAYOUT_TECH_FILE=$(FILL_LYT) do-gds
 
 # Restart one stage from the database before it, for example
 # make flow-redo STAGE=2_1_floorplan

@@ -43,8 +43,10 @@ fi
 
 # ---------------------------------------------------------------- sign-off
 # The sign-off run and the own checks read the same build, side by side.
+# SIGNOFF_RECORD=1 has the sign-off command write runs/signoff.csv (its
+# --record), which is then committed; CI never records.
 echo "==== signoff run"
-signoff run signoff/conga_ddm.toml -D variant="$variant" -j "$jobs" --out "$out" > "$own/signoff.log" 2>&1 &
+signoff run signoff/conga_ddm.toml -D variant="$variant" -j "$jobs" --out "$out" ${SIGNOFF_RECORD:+--record} > "$own/signoff.log" 2>&1 &
 signoff_pid=$!
 
 # ---------------------------------------------------------------- own checks
