@@ -1,0 +1,95 @@
+.. ============================================================================
+.. floorplan_trials.rst    Congestion by region and floorplan trials
+.. ============================================================================
+
+Floorplan trials after the first pass
+=====================================
+
+1. Congestion by region
+-----------------------
+
+``scripts/route_regions.tcl`` reads a global-routed database and its guides
+and gives, for each floorplan region, the guide length against the tracks
+that the region holds on each layer (before layer adjustments), and the
+number of nets that leave the region. On the global route of run ``base``
+(0.15 on met1, 0.10 above, overflow 1,500)::
+
+    region       area_mm2   met1   met2   met3   met4    all  nets_out
+    channel_n       0.250  90.5%  77.6%  78.0%  26.5%  75.4%       640
+    channel_s       0.246  62.6%  35.6%  30.9%   4.1%  40.6%       388
+    column_gap      0.097   1.7%  27.1%   1.5%  15.9%  10.9%       242
+    west_gap        0.032  30.2%  64.7%  26.0%  31.1%  39.3%       750
+    west_zone       1.582  56.3%  52.9%  40.5%  25.5%  48.0%       785
+    guides over macros: 24750 um; nets read: 92672
+
+Channel N carries about 1.6 times the demand of the west zone. Its cells
+on run ``base`` (cell area by unit from ``3_place.odb``) are 59,218 um2 of
+tracking channels, 20,027 of the DDM FIFO, 14,724 of the loop unit and
+10,087 of the power stage; the power stage has another 19,509 um2 in
+channel S, so its own traffic crosses between the channels. The column gap
+is nearly empty on the horizontal layers, and met4 stays under 30% in
+every region.
+
+2. Round 1: bit buffer site and placement density
+-------------------------------------------------
+
+The bit buffer can now stand in the north-west corner of the west zone
+(``BITBUF_SITE=northwest``, ``flow/floorplan.tcl``), unrotated, 30 um from
+the north and west core edges, with the strips to those edges blocked for
+cells so that its port-1 and port-0 side pins route out there. The middle
+of the west zone is then one piece. Three runs went from synthesis through
+the tree, each judged by the trial global route at the stock adjustment of
+0.2 on every layer (``scripts/trial_global_route.tcl``), on the placement
+and again after the tree:
+
+=====  ==========  =======  ==========  ==========  ========  ===========
+Run    Bit buffer  Density  Overflow    Overflow    WNS ss    Channel N
+                            placed      after tree  (tree)    demand
+=====  ==========  =======  ==========  ==========  ========  ===========
+fa     north-west  0.52     6,830       8,477       +0.162    76.4%
+fb     centre      0.52     5,737       7,850       +0.024    74.4%
+fc     north-west  0.62     3,871       5,194       +0.007    69.4%
+=====  ==========  =======  ==========  ==========  ========  ===========
+
+The WNS is the post-tree figure of ``flow/post_cts.tcl`` at ss with
+estimated wires. A lower placement density spread the west zone's cells
+further into the channels and raised the overflow; the corner site with
+the density kept at 0.62 (``fc``) gave the least. Channel N stays the
+hottest region in all three (``fc``: met1 83.1%, met2 72.0%, met3 70.8%).
+Its cells on ``fc`` are still 24,659 um2 of tracking channels, 20,644 of
+the settings registers, 20,028 of the FIFO, 15,116 of the loop unit and
+12,351 of the power stage.
+
+None of these runs is routable: at the stock adjustment every variant
+overflows by thousands. The lower adjustments of run ``base`` only hid the
+same demand from the global router, and detailed routing then started from
+149,111 violations.
+
+3. Round 2: channel density cap
+-------------------------------
+
+Round 2 keeps the corner site and caps the cell density in channels N and
+S (``CHANNEL_MAX_DENSITY``, a partial blockage over each channel), and
+tries a denser placement, each judged on the placement at 0.2. The trial
+route of run ``base``'s own placement (bit buffer in the centre, density
+0.62, no cap) is added for comparison as ``base62``:
+
+=======  ==========  =======  =============  ==========  ===========  ===========
+Run      Bit buffer  Density  Channel cap    Overflow    Channel N    West zone
+                                             placed      demand       demand
+=======  ==========  =======  =============  ==========  ===========  ===========
+base62   centre      0.62     none           3,582       --           --
+fc       north-west  0.62     none           3,871       --           --
+fe       north-west  0.70     none           4,959       --           --
+fd       north-west  0.62     40%            615         34.5%        51.5%
+ff       north-west  0.62     25%            692         30.0%        54.5%
+=======  ==========  =======  =============  ==========  ===========  ===========
+
+The cap is the lever: it cut the overflow on the placement by a factor of
+six, and channel N fell from about 70% to 35% of its tracks while the west
+zone rose by three to six points. The bit buffer's site made little
+difference (``base62`` against ``fc``). On ``fd`` the remaining overflow
+lies along the south face of the corner bit buffer, where the replica and
+loop-unit nets to its port 0 meet (``congestion.rpt``: horizontal, 18
+tracks against 19 used on most tiles), and on a few tiles over the macro
+taken by its own port-1 address nets.
