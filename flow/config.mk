@@ -78,8 +78,11 @@ export BITBUF_EDGE_UM  = 30
 # Tracking and correlator logic fenced into the west zone (flow/regions.tcl)
 export WEST_FENCE ?= 0
 
-# Largest cell density in channels N and S, in percent (100: no cap)
-export CHANNEL_MAX_DENSITY ?= 100
+# Largest cell density in channels N and S, in percent (100: no cap). The
+# placer otherwise fills channel N with west-zone logic, and its demand
+# reached 1.5 times the west zone's; 40% cut the placed overflow at the
+# stock layer adjustment from 3,582 to 649 (runs/floorplan_trials.rst).
+export CHANNEL_MAX_DENSITY ?= 40
 
 # ORFS runs the macro placer even when every macro is placed and locked. It
 # then only reports the locked macros, provided it sees no blockage and no
@@ -96,8 +99,9 @@ export MAX_ROUTING_LAYER     = met4
 export FASTROUTE_TCL         = $(PROJECT_ROOT)/flow/fastroute.tcl
 
 # ---------------------------------------------------------------- placement
-# A denser placement shortens the half-period SRAM read paths, which cross
-# from the macro faces into the channels (0.34 ns of ss slack at placement).
+# With the channels capped the placer raises the target to a uniform 0.67
+# (GPL-0302), so this value counts only without the cap. Without it, 0.52
+# spread the west zone into the channels and raised the overflow.
 export PLACE_DENSITY          ?= 0.62
 export GPL_ROUTABILITY_DRIVEN ?= 0
 export GPL_TIMING_DRIVEN      = 0
@@ -126,6 +130,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
     -buf_list "sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16" \
     -root_buf sky130_fd_sc_hd__clkbuf_16
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/pre_cts.tcl
+# Own clk_core trunk with cloned clock gates (flow/clock_trunk.tcl), off
+# until it meets the gate-enable timing after repair
+export CLOCK_TRUNK           ?= 0
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC            = $(PROJECT_ROOT)/constraints/conga_ddm.sdc
