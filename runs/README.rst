@@ -21,6 +21,15 @@ c35        a3a39a3   global rt.  +0.037 ns  0         --           2,385     -- 
 m1         a3a39a3   global rt.  -2.34 ns   -18.5     +0.36/+0.08  11,896    --     --          trial_route.rst
 p1         8267f7e   global rt.  +0.014 ns  0         +0.019       7,127     --     --          first_pass.rst
 base       frozen    routed      -3.10 ns   -596.8    -0.49/-0.31  1,500     108k   --          first_pass.rst
+fa         frozen    global rt.  +0.162 ns  0         +0.020       8,477     --     --          floorplan_trials.rst
+fb         frozen    global rt.  +0.024 ns  0         +0.021       7,850     --     --          floorplan_trials.rst
+fc         frozen    global rt.  +0.007 ns  0         +0.019       5,194     --     --          floorplan_trials.rst
+fd         frozen    global rt.  +0.496 ns  0         +0.020       1,588     --     --          floorplan_trials.rst
+fe         frozen    placed      --         --        --           4,959     --     --          floorplan_trials.rst
+ff         frozen    placed      --         --        --           692       --     --          floorplan_trials.rst
+fg         frozen    placed      --         --        --           649       --     --          floorplan_trials.rst
+fh         frozen    placed      --         --        --           1,534     --     --          floorplan_trials.rst
+fi         frozen    placed      --         --        --           649       --     --          floorplan_trials.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
 WNS of the global-route rows is the placed figure of the same run; for p1
@@ -28,3 +37,8 @@ and base it is the figure after the tree, and base's DRC count is the
 router's 107,646 violations after two iterations. Cell
 area is standard-cell area with taps and repair buffers, from the
 floorplan check's utilization of the free core area.
+
+Runs ``fa`` to ``fi`` are judged by the trial global route at the stock
+adjustment of 0.2 on every layer, on the placement or, where the stage is
+global route, after the tree; their WNS and hold are the figures of the
+post-tree repair at ss with estimated wires.

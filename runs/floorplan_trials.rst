@@ -93,3 +93,45 @@ lies along the south face of the corner bit buffer, where the replica and
 loop-unit nets to its port 0 meet (``congestion.rpt``: horizontal, 18
 tracks against 19 used on most tiles), and on a few tiles over the macro
 taken by its own port-1 address nets.
+
+4. Round 3: cap with the bit buffer in the centre
+-------------------------------------------------
+
+=======  ==========  =======  =============  ==========
+Run      Bit buffer  Density  Channel cap    Overflow
+                                             placed
+=======  ==========  =======  =============  ==========
+fg       centre      0.62     40%            649
+fi       centre      0.58     40%            649
+fh       centre      0.62     50%            1,534
+=======  ==========  =======  =============  ==========
+
+Runs ``fg`` and ``fi`` placed alike, because with the channels capped the
+placer found both targets too low and used a uniform 0.67 instead::
+
+    [WARNING GPL-0302] Target density 0.6200 is too low for the available free area.
+    Automatically adjusting to uniform density 0.6700.
+
+A cap of 50% left 1,534. The cap of 40% is now the flow's default, with the
+bit buffer kept in the centre as planned: the corner site gained nothing
+at the same cap (615 against 649) and moved the hot spot under the bit
+buffer's south face. The global route now uses the stock 0.2 on every
+layer (``flow/fastroute.tcl``).
+
+After the tree, run ``fd`` (corner site, cap 40%) overflowed by 1,588 at
+0.2, with WNS +0.496 ns at ss after the post-tree repair. The overflow is
+concentrated south of the bit buffer (286 of it in the 200 um tile at
+x 400, y 1,000, and 144 and 126 in the two tiles above), and the west zone
+carries 54.9% of its tracks against 36.4% in channel N::
+
+    region       area_mm2   met1   met2   met3   met4    all  nets_out
+    channel_n       0.250  52.2%  29.5%  34.0%  10.7%  36.4%       386
+    channel_s       0.246  54.0%  21.9%  20.2%   3.0%  31.2%       315
+    column_gap      0.097   1.1%  22.4%   1.1%   8.7%   8.2%       195
+    west_gap        0.032  18.9%  48.4%  15.4%  19.5%  26.7%       438
+    west_zone       1.582  64.8%  60.1%  47.4%  28.0%  54.9%       498
+
+No run of this record reached zero overflow, so none went on to detailed
+routing. met4 stays at about a quarter of its tracks everywhere; the next
+step is to move demand from met1 and met2 to met4 in the west zone and to
+spread the hot tiles round the bit buffer.
