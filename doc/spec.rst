@@ -34,6 +34,30 @@ Parameter      Default  Range     Meaning
 ``NUM_TAPS``   16       16 to 28  Delay taps per transmitter, 4 samples apart
 =============  =======  ========  =========================================
 
+1.1.1 Planned size
+~~~~~~~~~~~~~~~~~~
+
+The first plan estimated about 38,000 cells. Trial synthesis gave 92,584
+cells at 24 taps and 86,442 at 16 taps, with 13,399 flip-flops, so the
+flip-flops are on plan and the combinational cells about three times the
+estimate. ``NUM_TAPS`` is 16, the accepted value nearest the plan, and the
+planned size is 86,442 cells. No unit is padded or cut to move it. The
+cells by unit at 16 taps are listed below.
+
+=====================  =======
+Unit                   Cells
+=====================  =======
+Tracking channels      30,050
+Correlator rows        11,381
+Replica generators     9,567
+Loop unit              9,514
+Doppler engine         9,001
+Settings registers     8,029
+Power stage            4,719
+Other units            4,181
+Total                  86,442
+=====================  =======
+
 1.2 Data flow
 -------------
 
@@ -668,9 +692,8 @@ The outline is a 3:2 rectangle, wider than tall, sized for a starting
 utilization of 46%, where utilization is standard-cell area over the core
 area left after the macros and their halos. The macro area is 2.10 mm2 (six
 683.1 x 416.5 um banks, one 479.8 x 397.5 um segment buffer and one 455.3 x
-446.5 um bit buffer). With about 0.56 mm2 of standard cells after scan, the
-core is about 3.47 mm2, or 2,280 x 1,520 um. The first synthesis replaces the
-cell estimate, and the run record gives the figures of each run.
+446.5 um bit buffer). With 760,915 um2 of standard cells after scan (16 taps, floorplan check
+of run ``base``), the die is 2,455.94 x 1,637.44 um.
 
 The six 2 KB macros form an east block of two columns and three tiers:
 
@@ -694,6 +717,11 @@ all four sides for its two ports. The segment buffer sits at the south of the
 west zone beside channel S, with the same edge margin. Macros are mirrored,
 never rotated, so their met4 pins keep vertical access and their met3 pins
 horizontal access. Signals stay on met1 to met4 and cannot cross a macro.
+
+Channels N and S can be reached only through their west mouths and the
+column gap, so their cell density is capped at 40% by partial blockages.
+Without the cap the placer filled channel N with west-zone logic, whose
+routes then needed about 1.5 times the west zone's share of tracks there.
 
 The pins are placed by interface.
 
