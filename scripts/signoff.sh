@@ -62,7 +62,9 @@ check scan_sim         $make_flow scan-sim
 check scan_sim_fault   $make_flow scan-sim-fault
 check xprop_sim        $make_flow xprop-sim
 check xprop_sim_fault  $make_flow xprop-sim-fault
-check views            $make_flow views
+check views            $make_flow views VIEW_SKEW_TABLE=$root/build/clock_checks/skew_schedule.rst
+check views_readback   $make_flow views-check VIEW_SKEW_TABLE=$root/build/clock_checks/skew_schedule.rst
+check views_fault      $make_flow views-check-fault VIEW_SKEW_TABLE=$root/build/clock_checks/skew_schedule.rst
 
 wait $signoff_pid
 status=$?
