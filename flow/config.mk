@@ -130,9 +130,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
     -buf_list "sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16" \
     -root_buf sky130_fd_sc_hd__clkbuf_16
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/pre_cts.tcl
-# Own clk_core trunk with cloned clock gates (flow/clock_trunk.tcl), off
-# until it meets the gate-enable timing after repair
-export CLOCK_TRUNK           ?= 0
+# Own clk_core trunk with cloned clock gates (flow/clock_trunk.tcl), which
+# halved the skew of the stock tree (runs/clock_trunk.rst)
+export CLOCK_TRUNK           ?= 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC            = $(PROJECT_ROOT)/constraints/conga_ddm.sdc

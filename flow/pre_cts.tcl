@@ -46,7 +46,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # ---------------------------------------------------------------- own trunk
-# With CLOCK_TRUNK set, flow/clock_trunk.tcl builds the clk_core trunk and
+# With CLOCK_TRUNK at 1, flow/clock_trunk.tcl builds the clk_core trunk and
 # the cloned gates, and leaves the tree builder only the leaf nets.
 if {$::env(CLOCK_TRUNK)} {
     source [file join [file dirname [info script]] clock_trunk.tcl]
