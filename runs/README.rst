@@ -30,6 +30,7 @@ ff         frozen    placed      --         --        --           692       -- 
 fg         frozen    placed      --         --        --           649       --     --          floorplan_trials.rst
 fh         frozen    placed      --         --        --           1,534     --     --          floorplan_trials.rst
 fi         frozen    placed      --         --        --           649       --     --          floorplan_trials.rst
+fdt        frozen    global rt.  +0.443 ns  0         +0.021       1,556     --     --          clock_trunk.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
 WNS of the global-route rows is the placed figure of the same run; for p1
