@@ -27,7 +27,7 @@ fc         frozen    global rt.  +0.007 ns  0         +0.019       5,194     -- 
 fd         frozen    global rt.  +0.496 ns  0         +0.020       1,588     --     --          floorplan_trials.rst
 fe         frozen    placed      --         --        --           4,959     --     --          floorplan_trials.rst
 ff         frozen    placed      --         --        --           692       --     --          floorplan_trials.rst
-fg         frozen    placed      --         --        --           649       --     --          floorplan_trials.rst
+fg         frozen    global rt.  +0.005 ns  0         +0.020       2,018     --     --          floorplan_trials.rst
 fh         frozen    placed      --         --        --           1,534     --     --          floorplan_trials.rst
 fi         frozen    placed      --         --        --           649       --     --          floorplan_trials.rst
 fdt        frozen    global rt.  +0.443 ns  0         +0.021       1,556     --     --          clock_trunk.rst

@@ -112,11 +112,13 @@ placer found both targets too low and used a uniform 0.67 instead::
     [WARNING GPL-0302] Target density 0.6200 is too low for the available free area.
     Automatically adjusting to uniform density 0.6700.
 
-A cap of 50% left 1,534. The cap of 40% is now the flow's default, with the
-bit buffer kept in the centre as planned: the corner site gained nothing
-at the same cap (615 against 649) and moved the hot spot under the bit
-buffer's south face. The global route now uses the stock 0.2 on every
-layer (``flow/fastroute.tcl``).
+A cap of 50% left 1,534. The cap of 40% is now the flow's default, and the
+global route uses the stock 0.2 on every layer (``flow/fastroute.tcl``).
+The bit buffer stays in the centre, as the reviewed floorplan places it,
+although the corner site did better once the tree was built: 1,588 on
+``fd`` against 2,018 on ``fg`` after the stock tree (615 against 649 on the
+placement). Moving it is a change to the floorplan of the plan and needs
+its own review first.
 
 After the tree, run ``fd`` (corner site, cap 40%) overflowed by 1,588 at
 0.2, with WNS +0.496 ns at ss after the post-tree repair. The overflow is
