@@ -306,7 +306,7 @@ Check                              Read back                                    
 =================================  ==============================================  ========
 Layout, KLayout                    Outline, signal pins, supply pins and           pass
                                    obstructions of the LEF against the GDS
-Layout fill, KLayout               Fill shapes of the GDS on the kit's fill        fail
+Layout fill, KLayout               Fill shapes of the GDS on the kit's fill        pass
                                    layers (datatype 28), as many as in the
                                    database
 Liberty, OpenSTA                   Each view's boundary paths against the          pass, 6
@@ -318,9 +318,9 @@ Skew table                         Measured on the database of the views        
 Scan shift, Icarus                 Shift through all ten chains of the netlist     pass
 =================================  ==============================================  ========
 
-The fill check fails on run base. Its GDS was written before the flow's
-GDS step mapped the fill to the kit's layers, so it holds the database's
-fill (341,490 shapes) on layers 5/28, 7/28, 9/28, 11/28 and 13/28, which
-are no layers of the kit, and none on the fill layers 36/28, 41/28, 34/28,
-51/28 and 59/28. The GDS of run base must not be used at the top. A GDS
-written by the present GDS step (``make gds-own``) is expected to pass.
+The GDS of run base was first written before the flow's GDS step mapped
+the fill to the kit's layers, and the fill check failed on it (341,490
+shapes on layers 5/28 to 13/28, which are no layers of the kit). The table
+gives the result after that GDS was written again by ``make gds-own``:
+every fill shape is then on the kit's fill layers 36/28, 41/28, 34/28,
+51/28 and 59/28.
