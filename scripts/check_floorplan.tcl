@@ -190,8 +190,13 @@ set keepouts {}
 dict for {role inst} $macros {
     lappend keepouts [dict get $box $role]
 }
+# Soft blockages and partial ones (a density cap) leave the area usable
+proc is_keepout {blockage} {
+    set density [$blockage getMaxDensity]
+    return [expr {![$blockage isSoft] && !($density > 0 && $density < 100)}]
+}
 foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
+    if {[is_keepout $blockage]} {
         lappend keepouts [box_of [$blockage getBBox]]
     }
 }
@@ -312,7 +317,7 @@ result [expr {$clearance >= 2 * $halo}] "free bitbuf" [format "%.1f um to the ne
 # hard blockages, and no standard cell lies in it.
 set hard {}
 foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
+    if {[is_keepout $blockage]} {
         lappend hard [box_of [$blockage getBBox]]
     }
 }
