@@ -31,6 +31,7 @@ fg         frozen    global rt.  +0.005 ns  0         +0.020       2,018     -- 
 fh         frozen    placed      --         --        --           1,534     --     --          floorplan_trials.rst
 fi         frozen    placed      --         --        --           649       --     --          floorplan_trials.rst
 fdt        frozen    global rt.  +0.443 ns  0         +0.021       1,556     --     --          clock_trunk.rst
+c1         frozen    global rt.  -0.025 ns  --        +0.011       1,636     --     --          floorplan_trials.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
 WNS of the global-route rows is the placed figure of the same run; for p1

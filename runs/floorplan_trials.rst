@@ -137,3 +137,18 @@ No run of this record reached zero overflow, so none went on to detailed
 routing. met4 stays at about a quarter of its tracks everywhere; the next
 step is to move demand from met1 and met2 to met4 in the west zone and to
 spread the hot tiles round the bit buffer.
+
+5. Run c1, the present defaults
+-------------------------------
+
+Run ``c1`` takes the flow's defaults after these trials (bit buffer in the
+centre, channels capped at 40%, the own clock trunk of
+``runs/clock_trunk.rst``) through the tree and the flow's own global route
+(``make grt-own``, 0.2 on every layer, 15 congestion rounds)::
+
+    Total          1283278        686635           53.51%             7 /  9 / 1636
+
+The post-tree repair left WNS at -0.025 ns at ss and hold at +0.011 ns.
+Overflow of 1,636 is too much to start detailed routing; the run is the
+starting point for the next floorplan step.
+
