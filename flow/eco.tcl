@@ -6,6 +6,7 @@
 # and fill cells are the flow's own settings from its environment.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] route_edit.tcl]
 
 set results  $::env(RESULTS_DIR)
 set reports  $::env(REPORTS_DIR)
@@ -90,11 +91,7 @@ proc extract_corners {} {
     foreach {layer ohms} $saved {
         $layer setResistance $ohms
     }
-    foreach net [$block getNets] {
-        if {[$net getRSegCount] || [$net getCapNodeCount]} {
-            $net destroyParasitics
-        }
-    }
+    drop_parasitics
 }
 
 # ============================================================================
@@ -217,20 +214,7 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, $resized resized"
 
 # ---------------------------------------------------------------- legalization
-# Every other cell is locked, so the legalizer moves only the new and resized
-# cells and the routed neighbours keep their wires.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-log_cmd detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_edited [dict keys $changed]
 
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -242,35 +226,6 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------- wires of changed nets
 # A net keeps its wire only if its pins are the same as before and none of
 # its cells was added, resized or moved.
-#
-# The detailed router reads back a wire that holds an extended point as a
-# diagonal segment and fails on it (DRT-1010 on 32 such nets of run base,
-# most of them untouched), so those wires are removed as well.
-proc has_extended_point {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set found 0
-    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        if {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
-            set found 1
-            break
-        }
-    }
-    rename $decoder ""
-    return $found
-}
-
-proc clear_extended_wires {} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL" && [has_extended_point [$net getWire]]} {
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-    }
-    return $count
-}
-
 set cleared 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {

@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     SRAM_VIEW_DIR=$(SRAM_VIEW_DIR) \
     RTL_FILES="$(addprefix $(PROJECT_ROOT)/,$(rtl_files))"
 
-.PHONY: sram-views synth floorplan gpl place place-repair cts final grt-own route-own eco-own final-own gds-own flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow
+.PHONY: sram-views synth floorplan gpl place place-repair cts final grt-own route-own clock-eco-own eco-own final-own gds-own flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow
 
 # ---------------------------------------------------------------- SRAM views
 $(SRAM_VIEW_DIR)/.done: $(FLOW_DIR)/sram_views.tcl
@@ -100,11 +100,23 @@ ECO_ANTENNA_ROUNDS ?= 3
 eco-own:
 	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	rm -f $(FLOW_REPORTS)/eco.rpt
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
 	    ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
 	test -f $(FLOW_REPORTS)/eco.rpt
 
+# Clock-pin slew and the SRAM clock offsets, at ss on the routed database by
+# flow/clock_eco.tcl, with the extraction rules that make check-clocks uses
+CLOCK_ECO_RCX_RULES ?= $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+
+clock-eco-own:
+	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	rm -f $(FLOW_REPORTS)/clock_eco.rpt
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_eco \
+	    CLOCK_ECO_RCX_RULES=$(CLOCK_ECO_RCX_RULES) SKEW_TRIM_TCL=$(FLOW_DIR)/skew_trim.tcl
+	test -f $(FLOW_REPORTS)/clock_eco.rpt
+
 final-own: route-own
+	$(MAKE) --no-print-directory clock-eco-own
 	$(MAKE) --no-print-directory eco-own
 	$(ORFS) SKIP_REPORT_METRICS=1 do-finish
 	$(MAKE) --no-print-directory gds-own

@@ -25,9 +25,10 @@ set skew_trim::rounds    6
 set skew_trim::passes    2
 set skew_trim::reach_um  800
 
-# An edit may not raise the slew at the sink above this, or above the slew
-# there before trimming where that is higher already
-set skew_trim::slew_limit 0.40
+# Slew at the sink counts against an edit beyond this. At ss it stands for
+# the 150 ps clock-pin limit at tt, since the clock cells' transitions are
+# 1.34 to 1.56 times slower at ss (run r3, global-route estimate).
+set skew_trim::slew_limit 0.20
 
 # Wire estimate for nets that the edits create, from the met2 and met3
 # figures of the platform, until the caller extracts them
@@ -340,12 +341,13 @@ proc skew_trim::taps {} {
 }
 
 # ---------------------------------------------------------------- candidates
-proc skew_trim::candidates {sink error} {
+proc skew_trim::candidates {sink error slew} {
     variable block
     variable dbu
     variable end_masters
     variable delay_masters
     variable reach_um
+    variable slew_limit
     variable tap_list
     lassign [chain $sink] cells tap_net
     set edits {}
@@ -370,8 +372,9 @@ proc skew_trim::candidates {sink error} {
         }
     }
 
-    # The taps whose arrival comes nearest the one wanted, within reach
-    if {abs($error) > 0.1} {
+    # The taps whose arrival comes nearest the one wanted, within reach, and
+    # the nearest taps where the wire to the sink is too long for its slew
+    if {abs($error) > 0.1 || $slew > $slew_limit} {
         if {![info exists tap_list]} {
             set tap_list [taps]
         }
@@ -391,9 +394,13 @@ proc skew_trim::candidates {sink error} {
                 continue
             }
             set miss [expr {abs($error - ($arrival - $now))}]
-            lappend ranked [list [expr {$miss + 0.0003 * $distance}] $net $place]
+            lappend ranked [list [expr {$miss + 0.0003 * $distance}] $net $place $distance]
         }
-        foreach tap [lrange [lsort -real -index 0 $ranked] 0 2] {
+        set picked [lrange [lsort -real -index 0 $ranked] 0 2]
+        if {$slew > $slew_limit} {
+            lappend picked {*}[lrange [lsort -real -index 3 $ranked] 0 3]
+        }
+        foreach tap [lsort -unique $picked] {
             lappend edits [list tap [lindex $tap 1] [lindex $tap 2]]
         }
     }
@@ -454,35 +461,40 @@ dict for {sink target} $skew_trim::plan {
         $sink $latency $offset $target [expr {$offset - $target}] $slew]
 }
 
-# A second pass picks up sinks moved by the edits of later ones on a shared
-# tree net.
+# An edit is judged by its offset error beyond the aim plus the slew beyond
+# the limit. A second pass picks up sinks moved by the edits of later ones
+# on a shared tree net.
+proc skew_trim::score {error slew} {
+    variable aim
+    variable slew_limit
+    return [expr {max(0.0, abs($error) - $aim) + max(0.0, $slew - $slew_limit)}]
+}
+
 for {set pass 0} {$skew_trim::apply && $pass < $skew_trim::passes} {incr pass} {
     dict for {sink target} $skew_trim::plan {
         set error [expr {$mean - [skew_trim::latency $sink] - $target}]
-        set slew_bound [expr {max($skew_trim::slew_limit, [lindex [dict get $before $sink] 2]) + 0.02}]
-        for {set round 0} {$round < $skew_trim::rounds && abs($error) > $skew_trim::aim} {incr round} {
+        set slew [skew_trim::slew $sink]
+        for {set round 0} {$round < $skew_trim::rounds && [skew_trim::score $error $slew] > 0} {incr round} {
             set best ""
-            foreach edit [skew_trim::candidates $sink $error] {
+            foreach edit [skew_trim::candidates $sink $error $slew] {
                 set undo [skew_trim::do $sink $edit]
                 set trial [expr {$mean - [skew_trim::latency $sink] - $target}]
-                set slew [skew_trim::slew $sink]
+                set trial_slew [skew_trim::slew $sink]
                 skew_trim::do $sink $undo
-                if {$slew > $slew_bound} {
-                    continue
-                }
-                if {$best eq "" || abs($trial) < abs([lindex $best 1])} {
-                    set best [list $edit $trial]
+                set trial_score [skew_trim::score $trial $trial_slew]
+                if {$best eq "" || $trial_score < [lindex $best 3]} {
+                    set best [list $edit $trial $trial_slew $trial_score]
                 }
             }
-            if {$best eq "" || abs([lindex $best 1]) > abs($error) - 0.01} {
+            if {$best eq "" || [lindex $best 3] > [skew_trim::score $error $slew] - 0.01} {
                 break
             }
-            lassign $best edit error
+            lassign $best edit error slew
             set touched [skew_trim::chain_names $sink]
             skew_trim::do $sink $edit
             skew_trim::touch {*}[skew_trim::chain_names $sink]
             skew_trim::touch {*}$touched
-            puts [format "skew_trim: %-24s pass %d %s, error %6.3f" $sink $pass $edit $error]
+            puts [format "skew_trim: %-24s pass %d %s, error %6.3f slew %.3f" $sink $pass $edit $error $slew]
         }
     }
 }
@@ -502,6 +514,9 @@ dict for {sink target} $skew_trim::plan {
     if {abs($offset - $target) > $skew_trim::limit} {
         set verdict "  MISSED"
         incr missed
+    }
+    if {[skew_trim::slew $sink] > $skew_trim::slew_limit} {
+        append verdict "  SLOW EDGE"
     }
     puts [format "%-24s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f  %s%s" $sink $old_latency $old_offset \
         $latency $offset $target [skew_trim::slew $sink] [join $names ,] $verdict]

@@ -1,0 +1,183 @@
+# ============================================================================
+# clock_eco.tcl    Clock-pin slew and SRAM offsets on the routed database
+# ============================================================================
+#
+# make clock-eco-own runs this through the ORFS run target ahead of the ECO.
+# It works at the slow corner alone, since flow/skew_trim.tcl measures at the
+# one corner loaded, and make check-clocks then judges both corners.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] route_edit.tcl]
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set routed  $results/5_route.odb
+
+# ============================================================================
+# Design at the slow corner
+# ============================================================================
+
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+}
+log_cmd read_db $routed
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+
+# The same extraction as make check-clocks, so that the edits aim at the
+# figures that the check measures
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(CLOCK_ECO_RCX_RULES)
+set spef $::env(OBJECTS_DIR)/clock_eco.spef
+log_cmd write_spef $spef
+log_cmd read_spef $spef
+
+log_cmd global_route -start_incremental
+
+# ============================================================================
+# Register clock pins
+# ============================================================================
+#
+# A leaf driver whose far sinks see too slow an edge is cloned, and the clone
+# is placed among those sinks on the same input net. The sinks keep about
+# their latency, where a buffer added below the driver would delay them by a
+# stage. The limit at ss stands for the 150 ps clock-pin limit at tt.
+
+set leaf_limit 0.20
+set slow_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
+    if {[get_property $pin slew_max_rise] > $leaf_limit} {
+        dict lappend slow_pins [[$iterm getNet] getName] $iterm
+    }
+}
+puts "clock_eco: [llength [concat {*}[dict values $slow_pins]]] register clock pins over $leaf_limit ns on [dict size $slow_pins] nets"
+
+set leaf_insts {}
+set leaf_nets  {}
+set clone_count 0
+dict for {net_name sinks} $slow_pins {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        puts "clock_eco: $net_name has no driving cell, left as it is"
+        continue
+    }
+    set source [$driver getInst]
+
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+
+    incr clone_count
+    set name clock_slew_clone_$clone_count
+    set clone [odb::dbInst_create $block [$source getMaster] $name]
+    set clone_net [odb::dbNet_create $block ${name}_net]
+    $clone_net setSigType CLOCK
+    foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            lappend leaf_nets [[$iterm getNet] getName]
+        }
+    }
+    [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $clone_net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    lappend leaf_insts $name
+    lappend leaf_nets $net_name [$clone_net getName]
+}
+global_connect
+
+# ============================================================================
+# SRAM clock offsets
+# ============================================================================
+
+set missed ""
+if {[catch {source $::env(SKEW_TRIM_TCL)} message]} {
+    if {![regexp {sinks more than} $message]} {
+        puts "clock_eco: $message"
+        exit 1
+    }
+    set missed $message
+}
+
+set insts [lsort -unique [concat $leaf_insts $skew_trim::insts]]
+set nets  [lsort -unique [concat $leaf_nets $skew_trim::nets]]
+
+set report [open $reports/clock_eco.rpt.part w]
+puts $report "Clock ECO of [file tail $routed] at ss ([file tail $::env(CLOCK_ECO_RCX_RULES)])"
+puts $report ""
+puts $report [format "%-44s %6d" "Register clock pins over $leaf_limit ns" [llength [concat {*}[dict values $slow_pins]]]]
+puts $report [format "%-44s %6d" "Leaf drivers cloned" $clone_count]
+puts $report [format "%-44s %6d" "Cells edited by the offset trim" [llength $skew_trim::insts]]
+puts $report [format "%-44s %6d" "Nets rerouted" [llength $nets]]
+puts $report [expr {$missed eq "" ? "Every SRAM clock sink within tolerance at ss" : $missed}]
+close $report
+
+if {![llength $insts]} {
+    file rename -force $reports/clock_eco.rpt.part $reports/clock_eco.rpt
+    puts "clock_eco: no cell edited, [file tail $routed] left as it was"
+    exit 0
+}
+
+# ============================================================================
+# Legalize and route the edits
+# ============================================================================
+
+log_cmd remove_fillers
+legalize_edited $insts
+
+foreach name $insts {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets [$net getName]
+        }
+    }
+}
+set count 0
+foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+    }
+}
+puts "clock_eco: wires of $count nets and [clear_extended_wires] with an extended point removed"
+
+log_cmd global_route -end_incremental -congestion_report_file $reports/congestion_clock_eco.rpt
+log_cmd detailed_route -output_drc $reports/5_clock_eco_drc.rpt -verbose 1
+
+# The tie-cell padding of the routing hook serves legalization only, and the
+# fill check would fail on it.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+drop_parasitics
+write_db $routed.part
+file rename -force $routed.part $routed
+file rename -force $reports/clock_eco.rpt.part $reports/clock_eco.rpt
