@@ -787,9 +787,15 @@ registers and clock gates. After the tree is built, each SRAM clock pin gets
 a ``clkbuf_8`` of its own, fed from the tree buffer whose arrival gives the
 planned offset at ss (``flow/post_cts.tcl``). The SDC is then read again, so
 that the port budgets count from the built tree, and timing is repaired at
-both corners. After detailed routing the offsets are trimmed on the routed
-database with extracted parasitics (``flow/skew_trim.tcl``). Hold buffers
-must stay under 8% of the standard-cell area.
+both corners. After detailed routing a clock ECO works on the routed
+database with extracted parasitics at ss (``flow/clock_eco.tcl``). Each
+SRAM chain is moved to a tree buffer near its macro, so that the wire to the
+clock pin stays short, and trimmed to the planned offset with delay cells
+and sizing (``flow/skew_trim.tcl``). A leaf driver whose far register clock
+pins see more than 0.20 ns at ss, which stands for the 150 ps clock-pin
+limit at tt, is cloned among those pins on the same input net, so that they
+keep their latency. Hold buffers must stay under 8% of the standard-cell
+area.
 
 An offset is the mean latency of the unscheduled ``clk_core`` registers
 minus the latency at the sink, so a positive offset clocks the sink early
