@@ -1,19 +1,13 @@
 # ============================================================================
 # clock_trunk.tcl    Own clk_core trunk and cloned clock gates
 # ============================================================================
-#
-# Runs after flow/pre_cts.tcl. The clk_core registers are split into
-# placement clusters. A gated cluster is driven by a clone of its clock gate,
-# an ungated one by a clkbuf_4. These heads hang on a trunk of clkbuf_16 from
-# the port buffer, early heads are padded to the predicted latest register,
-# and the tree builder is given only the nets below the heads (appended to
-# CTS_ARGS as -clk_nets).
 
 namespace eval clock_trunk {
     variable block    [ord::get_db_block]
     variable dbu      [$block getDbUnitsPerMicron]
     variable count    0
     variable keepouts {}
+    variable cells    {}
 }
 
 set block [ord::get_db_block]
@@ -26,7 +20,7 @@ set clock_trunk::master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 
 set cluster_flops 96
 set cluster_span  250
-set region_span   600
+set region_span   400
 set tap_heads     16
 set tap_span      300
 set hop_length    1700
@@ -90,6 +84,14 @@ proc clock_trunk::mean {points} {
 
 proc clock_trunk::centre {points} {
     return [free_site {*}[mean $points]]
+}
+
+# Middle of the bounding box, where the tree builder roots its tree
+proc clock_trunk::middle {points} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    return [free_site [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
 
 proc clock_trunk::extent {points} {
@@ -246,9 +248,11 @@ proc clock_trunk::move_loads {points net} {
 proc clock_trunk::buffer {master site net} {
     variable block
     variable count
+    variable cells
     incr count
     set inst [odb::dbInst_create $block $master clk_core_trunk_buf_$count]
     place $inst $site
+    lappend cells $inst
     [$inst findITerm A] connect $net
     set output [new_net clk_core_trunk_$count]
     [$inst findITerm X] connect $output
@@ -306,7 +310,7 @@ foreach gate $gates {
             [$inst findITerm SCE] connect [[$gate findITerm SCE] getNet]
             lappend clones $inst
         }
-        set site [clock_trunk::centre $group]
+        set site [clock_trunk::middle $group]
         clock_trunk::place $inst $site
         set net [clock_trunk::new_net clk_core_gated_[llength $leaf_nets]]
         [$inst findITerm GCLK] connect $net
@@ -325,7 +329,7 @@ set leaves 0
 foreach group [clock_trunk::absorb_single [clock_trunk::clusters $registers $cluster_flops $cluster_span]] {
     incr leaves
     set inst [odb::dbInst_create $block $head_master clk_core_leaf_buf_$leaves]
-    set site [clock_trunk::centre $group]
+    set site [clock_trunk::middle $group]
     clock_trunk::place $inst $site
     set net [clock_trunk::new_net clk_core_leaf_$leaves]
     [$inst findITerm X] connect $net
@@ -344,7 +348,9 @@ puts "clock_trunk: $leaves leaf buffers"
 # most hop_length, placed on an L path along x first, which keeps the slew
 # under 0.6 ns at ss (the SDC allows 0.75). The last of them drives the
 # heads of a small region directly, or else clkbuf_16 taps over groups of at
-# most tap_heads heads within tap_span.
+# most tap_heads heads within tap_span. Regions of 600 um left the last
+# repeater of the east region driving 12 heads with 0.47 ns of slew, and that
+# region set the balance target 0.12 ns above that of 400 um regions.
 foreach head $heads {
     [lindex $head 0] disconnect
 }
@@ -389,6 +395,23 @@ foreach region $regions {
 }
 puts "clock_trunk: [llength $heads] heads in [llength $regions] regions on $clock_trunk::count trunk buffers"
 
+# ---------------------------------------------------------------- legalize
+# The heads and trunk buffers are legalized before the balance and then held
+# FIRM. The tree builder otherwise moves every head next to the root of its
+# tree, up to 130 um from the pad or tap that feeds it, and on run r3 that
+# made branches up to 0.2 ns later than the balance had predicted. Each head
+# is placed at the middle of its cluster's bounding box, where that root
+# goes, because a head held at the mean of its flops drove up to 140 um of
+# wire to the root and came up to 0.16 ns late (run tb6).
+proc clock_trunk::hold {insts} {
+    foreach inst $insts {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+detailed_placement
+clock_trunk::hold [concat [lmap head $heads {[lindex $head 0] getInst}] $clock_trunk::cells]
+
 # ---------------------------------------------------------------- balance
 # Early branches are padded with clkbuf_2 stages, with clk_core propagated
 # for the estimate only. A head is judged by the latest register that it
@@ -396,7 +419,10 @@ puts "clock_trunk: [llength $heads] heads in [llength $regions] regions on $cloc
 # cluster. Fitted on a tree built below this trunk, the head and its tree
 # took at ss 0.65 ns, 0.058 ns more for a gate, 2.1 ps a flop, 0.29 ps per
 # um of cluster width plus height and 0.35 times the head's input slew, with
-# a residual of 17 ps.
+# a residual of 17 ps. With the heads held at the middle of their clusters
+# the residual is 22 ps. The arrivals carry the 5% late derate of the SDC,
+# so the figures printed here run about 0.1 ns above the nominal latencies
+# that make check-clocks reports.
 proc clock_trunk::predicted {head} {
     lassign $head load - - flops kind reach
     set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
@@ -419,6 +445,15 @@ proc clock_trunk::pad {input stages} {
     $input connect $net
 }
 
+# Pads are placed on top of the cell that they feed, so the estimate is taken
+# only after they are legalized. Timed stacked, without their wires, the
+# seven pads in front of one clone were 0.19 ns faster than after
+# legalization (run tb9).
+proc clock_trunk::settle {} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Takes the last pad off a head again
 proc clock_trunk::unpad {input} {
     set net [$input getNet]
@@ -426,6 +461,7 @@ proc clock_trunk::unpad {input} {
     set feed [[$driver findITerm A] getNet]
     $input disconnect
     $input connect $feed
+    set clock_trunk::cells [lsearch -all -inline -not -exact $clock_trunk::cells $driver]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
 }
@@ -454,7 +490,7 @@ for {set round 0} {$round < 4} {incr round} {
     puts [format "clock_trunk: tap round %d, predicted register arrival %.3f to %.3f ns" \
         $round [tcl::mathfunc::min {*}$latest] [tcl::mathfunc::max {*}$latest]]
     incr pads $added
-    estimate_parasitics -placement
+    clock_trunk::settle
     if {!$added} {
         break
     }
@@ -474,7 +510,7 @@ for {set round 0} {$round < 3} {incr round} {
     if {![llength $padded]} {
         break
     }
-    estimate_parasitics -placement
+    clock_trunk::settle
     set kept 0
     set after [lmap head $padded {clock_trunk::predicted $head}]
     foreach head $padded arrival $after {
@@ -485,7 +521,7 @@ for {set round 0} {$round < 3} {incr round} {
         }
     }
     incr pads $kept
-    estimate_parasitics -placement
+    clock_trunk::settle
     if {!$kept} {
         break
     }
@@ -498,21 +534,87 @@ puts "clock_trunk: $pads pad buffers"
 
 # ---------------------------------------------------------------- enables
 # The clones load each enable and scan-enable net with pins across the unit.
+# Left to repair_design, an enable became one chain of eight buffers that
+# visited the clones in turn, 2.6 ns long, and the last clone missed setup
+# (run tb10). The gate pins of each enable are therefore grouped by place,
+# and every group but the one nearest the driver gets a buf_8 of its own.
+set enable_master [$db findMaster sky130_fd_sc_hd__buf_8]
+set enable_buffers 0
+foreach gate $gates {
+    set enable [[$gate findITerm GATE] getNet]
+    set points {}
+    foreach iterm [$enable getITerms] {
+        if {[$iterm getMTerm] eq [[$gate getMaster] findMTerm GATE]} {
+            lappend points [clock_trunk::pin_point $iterm]
+        }
+    }
+    set driver [$enable getFirstOutput]
+    set groups [clock_trunk::clusters $points $tap_heads $tap_span]
+    if {[llength $groups] < 2 || $driver eq "NULL"} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distances [lmap group $groups {
+        lassign [clock_trunk::mean $group] x y
+        expr {abs($x - $driver_x) + abs($y - $driver_y)}
+    }]
+    set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+    foreach group [lreplace $groups $nearest $nearest] {
+        incr enable_buffers
+        set inst [odb::dbInst_create $block $enable_master clk_core_enable_buf_$enable_buffers]
+        clock_trunk::place $inst [clock_trunk::centre $group]
+        set net [odb::dbNet_create $block clk_core_enable_$enable_buffers]
+        [$inst findITerm A] connect $enable
+        [$inst findITerm X] connect $net
+        clock_trunk::move_loads $group $net
+    }
+}
+puts "clock_trunk: $enable_buffers enable buffers"
 estimate_parasitics -placement
 repair_design
 
-# ---------------------------------------------------------------- tree builder
-# Only the nets below the heads and the other clocks' port nets get a tree.
+# ---------------------------------------------------------------- other clocks
+# The clk_pl registers lie at the drain FIFO and at the east port, 600 um
+# apart, and every leaf that the tree builder made from the port net took
+# sinks from both (917 um of wire a sink, up to 225 ps of slew at tt on run
+# r3). The registers of clk_pl and clk_ring are therefore clustered as the
+# clk_core ones are, each cluster behind a clkbuf_4 on the port buffer.
 set tree_nets [lmap net $leaf_nets {$net getName}]
 foreach clock {clk_pl clk_ring} {
-    foreach load [[[$block findBTerm $clock] getNet] getITerms] {
-        set output [[$load getInst] findITerm X]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-            error "clock_trunk: $clock has no port buffer"
-        }
-        lappend tree_nets [[$output getNet] getName]
+    set loads [[[$block findBTerm $clock] getNet] getITerms]
+    set output [[[lindex $loads 0] getInst] findITerm X]
+    if {[llength $loads] != 1 || $output eq "NULL" || [$output getNet] eq "NULL"} {
+        error "clock_trunk: $clock has no port buffer"
     }
+    set port_net [$output getNet]
+    set sinks {}
+    foreach iterm [$port_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend sinks [clock_trunk::pin_point $iterm]
+        }
+    }
+    set groups [clock_trunk::absorb_single [clock_trunk::clusters $sinks $cluster_flops $cluster_span]]
+    if {[llength $groups] == 1} {
+        lappend tree_nets [$port_net getName]
+        continue
+    }
+    set index 0
+    foreach group $groups {
+        incr index
+        set inst [odb::dbInst_create $block $head_master ${clock}_leaf_buf_$index]
+        clock_trunk::place $inst [clock_trunk::middle $group]
+        set net [clock_trunk::new_net ${clock}_leaf_$index]
+        [$inst findITerm X] connect $net
+        clock_trunk::move_loads $group $net
+        [$inst findITerm A] connect $port_net
+        lappend tree_nets [$net getName]
+    }
+    puts "clock_trunk: $clock registers in $index clusters"
 }
+
+# ---------------------------------------------------------------- tree builder
+# Only the nets below the heads get a tree.
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
 
 detailed_placement
+clock_trunk::hold $clock_trunk::cells

@@ -126,3 +126,88 @@ tolerance of 0.15. Still untried: a buffer tree of its own for the clones'
 enables (230 clones on ``c1``), and met4 or wider trunk wires, which the
 placement estimate cannot show. 58 register clock pins on ``c1`` stay over
 150 ps at tt, all below the heads in the trees of the tree builder.
+
+4. Heads held where they are timed
+----------------------------------
+
+The ``r3`` miss was not in the padding model. Fitted again on the ``r3``
+tree its residual is 22 ps, close to the 17 ps of the ``c1`` fit. The
+error was in the head arrivals that the balance used. The tree builder
+moved 118 of 372 heads by up to 130 um, each next to the root of its own
+tree, and the final legalization spread the pads that the balance had timed
+stacked on one site. The latest ``r3`` register sat behind
+``clk_core_gate_clone_146``, which ended 79 um from its pad with an input
+slew of 0.197 ns instead of 0.066 ns. The east region of 600 um also left
+its last repeater driving 12 heads at 0.47 ns of slew, and that head set the
+balance target.
+
+Five changes were tried one at a time on the placement of ``r1`` (variants
+``tb6`` to ``tb11``, placement estimate):
+
+a. heads placed at the middle of their cluster's bounding box, where the
+   tree builder roots its tree, legalized before the balance and held FIRM
+   with the trunk buffers and pads,
+b. the pads legalized before each padding round is timed,
+c. regions of at most 400 um instead of 600 um,
+d. the ``clk_pl`` and ``clk_ring`` registers clustered behind ``clkbuf_4``
+   heads like the ungated ``clk_core`` registers, since every leaf of the
+   stock ``clk_pl`` tree took sinks from both the drain FIFO and the east
+   port registers, 600 um apart (917 um of wire a sink),
+e. the enables of the cloned gates split by place, each group but the one
+   nearest its driver behind a ``buf_8`` of its own, because
+   ``repair_design`` had built one chain of eight buffers along the clones.
+
+The figures of each trial follow. Insertion and skew are over the 13,148
+unscheduled ``clk_core`` registers.
+
+=====  =====================  =============  ========  =============  ===============
+Run    Insertion ss           Skew ss / ff   Offsets   Pins over      WNS / hold
+       min / mean / max (ns)  (ns)           of 18     150 ps at tt   after repair
+=====  =====================  =============  ========  =============  ===============
+r3     3.200 / 3.399 / 3.695  0.495 / 0.171  17        58             -0.018 / +0.021
+tb6    3.235 / 3.384 / 3.595  0.361 / 0.160  18        58             +0.010 / +0.022
+tb7    3.200 / 3.399 / 3.695  0.495 / 0.171  18        0              -0.018 / +0.021
+tb8    3.211 / 3.384 / 3.580  0.368 / 0.138  17        0              +0.003 / +0.022
+tb9    3.062 / 3.253 / 3.490  0.428 / 0.157  18        0              +0.088 / +0.020
+tb10   3.069 / 3.228 / 3.367  0.297 / 0.168  18        0              -0.027 / +0.021
+tb11   3.205 / 3.343 / 3.527  0.322 / 0.153  18        0              +0.004 / +0.031
+tb7'   3.069 / 3.228 / 3.367  0.297 / 0.168  18        0              +0.036 / +0.021
+=====  =====================  =============  ========  =============  ===============
+
+``tb6`` takes (a) with heads at the mean of their flops, ``tb7`` takes (d)
+alone, ``tb8`` moves the heads to the middle and adds (d), ``tb9`` adds
+(c), ``tb10`` adds (b), ``tb11`` is ``tb10`` with 600 um regions, and
+``tb7'`` adds (e) to ``tb10``. Neither (b) nor (c) alone brings the largest
+insertion under 3.5 ns (``tb9`` 3.490 ns, ``tb11`` 3.527 ns).
+
+The ``tb7'`` trunk is now ``flow/clock_trunk.tcl``. It adds 59 cells to the
+tree of ``r3``. The worst clock-cell input is 0.619 ns at ss. All figures
+are placement estimates, and the insertion margin of 0.133 ns has not been
+routed. Larger leaf drivers, the tree builder's own leaf settings and fewer
+clones were not tried.
+
+5. The tree of ``r3`` after routing
+-----------------------------------
+
+``make check-clocks`` on the detailed route of ``r3`` (the trunk of
+section 3, before the change of section 4), extracted with the platform's
+rules, gave:
+
+==========================================  ===============  ===============
+Figure                                      Placement        Routed
+                                            estimate         (``r3``)
+==========================================  ===============  ===============
+Insertion at ss, min / mean / max (ns)      3.20/3.40/3.70   3.18/3.55/4.80
+Skew among unscheduled registers, ss / ff   0.495 / 0.171    1.619 / 0.871
+Offsets within 0.15 ns, ss / ff             9 / 8 of 9       4 / 4 of 9
+==========================================  ===============  ===============
+
+The late tail is about 600 registers of ``u_doppler`` at 4.4 to 4.8 ns.
+Their trunk segment ``clk_core_trunk_buf_16`` to ``clk_core_trunk_buf_17``
+spans 1,211 um between its ends, but its routed wire is about 3.6 mm (1.45
+mm of it on met2) and carries 0.673 pF. The slew at the far end is 1.84 ns,
+the wire delay 0.80 ns, and the next ``clkbuf_16`` takes 0.97 ns with that
+input. The placement estimate cannot see a detour, so the trunk must get
+shorter segments or its own routing before the tree is judged again. The
+SRAM clock pins were driven over wires of 330 to 1,700 um from their taps,
+with slews of 0.4 to 3.4 ns at ss, which is what moved five offsets.
