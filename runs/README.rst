@@ -43,6 +43,14 @@ r3         frozen    global rt.  -0.018 ns  -0.036    +0.021       515       -- 
 r3a        frozen    global rt.  --         --        --           54,486    --     --          route_r2s.rst
 r2s        frozen    routed      -0.004 ns  -0.005    +0.020       349       0      --          route_r2s.rst
 r2a        frozen    global rt.  --         --        --           349       --     --          route_r2s.rst
+r3         frozen    routed      -4.376 ns  -206.2    -1.14/-0.46  515       0      0.927 mm2   route_r3.rst
+tb6        frozen    tree        +0.010 ns  --        +0.022       --        --     --          clock_trunk.rst
+tb7        frozen    tree        -0.018 ns  --        +0.021       --        --     --          clock_trunk.rst
+tb8        frozen    tree        +0.003 ns  --        +0.022       --        --     --          clock_trunk.rst
+tb9        frozen    tree        +0.088 ns  --        +0.020       --        --     --          clock_trunk.rst
+tb10       frozen    tree        -0.027 ns  --        +0.021       --        --     --          clock_trunk.rst
+tb11       frozen    tree        +0.004 ns  --        +0.031       --        --     --          clock_trunk.rst
+tb7'       frozen    tree        +0.036 ns  --        +0.021       --        --     --          clock_trunk.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
 WNS of the global-route rows is the placed figure of the same run; for p1
@@ -55,4 +63,8 @@ Runs ``fa`` to ``fi`` are judged by the trial global route at the stock
 adjustment of 0.2 on every layer, on the placement or, where the stage is
 global route, after the tree; their WNS and hold are the figures of the
 post-tree repair at ss with estimated wires. The DRC figure of ``r2s`` is
-the detailed router's count at the end of its route (22 iterations).
+the detailed router's count at the end of its route (22 iterations). The
+row of the routed ``r3`` gives the figures of its sign-off run, where hold
+is at ss and ff and the TNS is the sum over the failing endpoints. The
+``tree`` rows give the post-tree repair at ss with wires estimated from
+placement.
