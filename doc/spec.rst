@@ -787,11 +787,11 @@ registers and clock gates. After the tree is built, each SRAM clock pin gets
 a ``clkbuf_8`` of its own, fed from the tree buffer whose arrival gives the
 planned offset at ss (``flow/post_cts.tcl``). The SDC is then read again, so
 that the port budgets count from the built tree, and timing is repaired at
-both corners. After detailed routing a clock ECO works on the routed
-database with extracted parasitics at ss (``flow/clock_eco.tcl``). Each
-SRAM chain is moved to a tree buffer near its macro, so that the wire to the
-clock pin stays short, and trimmed to the planned offset with delay cells
-and sizing (``flow/skew_trim.tcl``). A leaf driver whose far register clock
+both corners. A clock ECO then works on the tree database at ss with wires
+estimated from placement (``flow/clock_eco.tcl``), ahead of the one
+detailed route. Each SRAM chain is moved to a tree buffer near its macro,
+so that the wire to the clock pin stays short, and trimmed to the planned
+offset with delay cells and sizing (``flow/skew_trim.tcl``). A leaf driver whose far register clock
 pins see more than 0.20 ns at ss, which stands for the 150 ps clock-pin
 limit at tt, is cloned among those pins on the same input net, so that they
 keep their latency. Hold buffers must stay under 8% of the standard-cell

@@ -2,16 +2,23 @@
 # clock_eco.tcl    Clock-pin slew and SRAM offsets on the routed database
 # ============================================================================
 #
-# make clock-eco-own runs this through the ORFS run target ahead of the ECO.
-# It works at the slow corner alone, since flow/skew_trim.tcl measures at the
-# one corner loaded, and make check-clocks then judges both corners.
+# The ORFS run target runs this on the tree (CLOCK_ECO_STAGE cts, wires
+# estimated from placement) or on the detailed route (route, wires
+# extracted). It works at the slow corner alone, since flow/skew_trim.tcl
+# measures at the one corner loaded, and make check-clocks then judges both
+# corners.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] route_edit.tcl]
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-set routed  $results/5_route.odb
+set stage   $::env(CLOCK_ECO_STAGE)
+if {$stage ni {cts route}} {
+    puts "clock_eco: CLOCK_ECO_STAGE is '$stage', not cts or route"
+    exit 1
+}
+set routed  $results/[expr {$stage eq "cts" ? "4_cts.odb" : "5_route.odb"}]
 
 # ============================================================================
 # Design at the slow corner
@@ -28,15 +35,18 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 
-# The same extraction as make check-clocks, so that the edits aim at the
-# figures that the check measures
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(CLOCK_ECO_RCX_RULES)
-set spef $::env(OBJECTS_DIR)/clock_eco.spef
-log_cmd write_spef $spef
-log_cmd read_spef $spef
-
-log_cmd global_route -start_incremental
+# On the detailed route, the same extraction as make check-clocks, so that
+# the edits aim at the figures that the check measures
+if {$stage eq "cts"} {
+    log_cmd estimate_parasitics -placement
+} else {
+    log_cmd global_route -start_incremental
+    define_process_corner -ext_model_index 0 X
+    log_cmd extract_parasitics -ext_model_file $::env(CLOCK_ECO_RCX_RULES)
+    set spef $::env(OBJECTS_DIR)/clock_eco.spef
+    log_cmd write_spef $spef
+    log_cmd read_spef $spef
+}
 
 # ============================================================================
 # Register clock pins
@@ -127,7 +137,7 @@ set insts [lsort -unique [concat $leaf_insts $skew_trim::insts]]
 set nets  [lsort -unique [concat $leaf_nets $skew_trim::nets]]
 
 set report [open $reports/clock_eco.rpt.part w]
-puts $report "Clock ECO of [file tail $routed] at ss ([file tail $::env(CLOCK_ECO_RCX_RULES)])"
+puts $report "Clock ECO of [file tail $routed] at ss ([expr {$stage eq "cts" ? "placement estimate" : [file tail $::env(CLOCK_ECO_RCX_RULES)]}])"
 puts $report ""
 puts $report [format "%-44s %6d" "Register clock pins over $leaf_limit ns" [llength [concat {*}[dict values $slow_pins]]]]
 puts $report [format "%-44s %6d" "Leaf drivers cloned" $clone_count]
@@ -145,6 +155,16 @@ if {![llength $insts]} {
 # ============================================================================
 # Legalize and route the edits
 # ============================================================================
+
+# Before routing no cell carries a wire, so every cell may move.
+if {$stage eq "cts"} {
+    log_cmd detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+    check_placement -verbose
+    write_db $routed.part
+    file rename -force $routed.part $routed
+    file rename -force $reports/clock_eco.rpt.part $reports/clock_eco.rpt
+    exit 0
+}
 
 log_cmd remove_fillers
 legalize_edited $insts

@@ -95,57 +95,6 @@ proc extract_corners {} {
 }
 
 # ============================================================================
-# Figures
-# ============================================================================
-
-set physical_types {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST \
-    ENDCAP_TOPLEFT ENDCAP_TOPRIGHT ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT}
-
-proc figures {} {
-    global block dbu physical_types
-    set result {}
-    foreach corner {slow fast} {
-        dict set result setup_$corner [worst_slack -max -corner $corner]
-        dict set result hold_$corner  [worst_slack -min -corner $corner]
-    }
-    dict set result tns_slow  [total_negative_slack -max -corner slow]
-    dict set result slew      [sta::max_slew_violation_count]
-    dict set result cap       [sta::max_capacitance_violation_count]
-    dict set result setup_end [sta::endpoint_violation_count max]
-    dict set result hold_end  [sta::endpoint_violation_count min]
-
-    # Standard cells and hold buffers as make check-hold-area counts them
-    set cells 0
-    set cell_area 0.0
-    set holds 0
-    set hold_area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] in $physical_types || [string match *decap* [$master getName]]} {
-            continue
-        }
-        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        incr cells
-        set cell_area [expr {$cell_area + $area}]
-        if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
-            incr holds
-            set hold_area [expr {$hold_area + $area}]
-        }
-    }
-    dict set result cells      $cells
-    dict set result hold_cells $holds
-    dict set result hold_pct   [expr {100.0 * $hold_area / $cell_area}]
-    return $result
-}
-
-proc log_figures {step values} {
-    puts [format "eco: %-16s setup %7.3f / %7.3f  hold %7.3f / %7.3f ns (slow / fast)  tns %9.3f  slew %5d  cap %5d  cells %6d" \
-        $step [dict get $values setup_slow] [dict get $values setup_fast] \
-        [dict get $values hold_slow] [dict get $values hold_fast] [dict get $values tns_slow] \
-        [dict get $values slew] [dict get $values cap] [dict get $values cells]]
-}
-
-# ============================================================================
 # Before
 # ============================================================================
 
@@ -153,7 +102,7 @@ set_propagated_clock [all_clocks]
 extract_corners
 set before [figures]
 dict set before antennas [check_antennas -report_file $reports/eco_antennas_before.log]
-log_figures routed $before
+log_figures "eco: routed" $before
 
 # ============================================================================
 # Repair
@@ -189,13 +138,13 @@ foreach net [$block getNets] {
 log_cmd global_route -start_incremental
 
 repair_design_helper
-log_figures repair_design [figures]
+log_figures "eco: repair_design" [figures]
 
 repair_timing_helper -setup
-log_figures repair_setup [figures]
+log_figures "eco: repair_setup" [figures]
 
 repair_timing_helper -hold
-log_figures repair_hold [figures]
+log_figures "eco: repair_hold" [figures]
 
 # ---------------------------------------------------------------- new and resized cells
 set changed {}
@@ -303,31 +252,14 @@ global_connect
 extract_corners
 set after [figures]
 dict set after antennas [check_antennas -report_file $reports/eco_antennas.log]
-log_figures eco $after
+log_figures "eco: after" $after
 
 # ---------------------------------------------------------------- report
 set report [open $reports/eco.rpt.part w]
 puts $report "Post-route ECO of [file tail $original] (OpenRCX, kit rules max at slow and min at fast)"
 puts $report ""
-puts $report [format "%-38s %12s %12s" Figure Before After]
-foreach {key label form} {
-    setup_slow "Worst setup slack, slow (ns)"        %.3f
-    setup_fast "Worst setup slack, fast (ns)"        %.3f
-    hold_slow  "Worst hold slack, slow (ns)"         %.3f
-    hold_fast  "Worst hold slack, fast (ns)"         %.3f
-    tns_slow   "Total negative setup slack, slow (ns)" %.3f
-    setup_end  "Setup endpoints failing"             %d
-    hold_end   "Hold endpoints failing"              %d
-    slew       "Slew violations"                     %d
-    cap        "Capacitance violations"              %d
-    antennas   "Antenna violations (nets)"           %d
-    cells      "Standard cells"                      %d
-    hold_cells "Hold buffers"                        %d
-    hold_pct   "Hold-buffer area (% of cells)"       %.3f
-} {
-    puts $report [format "%-38s %12s %12s" $label \
-        [format $form [dict get $before $key]] [format $form [dict get $after $key]]]
-}
+put_figures $report $before $after
+puts $report [format "%-38s %12d %12d" "Antenna violations (nets)" [dict get $before antennas] [dict get $after antennas]]
 puts $report ""
 puts $report [format "%-38s %12d" "Cells added by repair" $added]
 puts $report [format "%-38s %12d" "Cells resized by repair" $resized]

@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     SRAM_VIEW_DIR=$(SRAM_VIEW_DIR) \
     RTL_FILES="$(addprefix $(PROJECT_ROOT)/,$(rtl_files))"
 
-.PHONY: sram-views synth floorplan gpl place place-repair cts final grt-own route-own clock-eco-own eco-own final-own gds-own flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow
+.PHONY: sram-views synth floorplan gpl place place-repair cts final grt-own cts-clock-own route-own clock-eco-own eco-own final-own gds-own flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow
 
 # ---------------------------------------------------------------- SRAM views
 $(SRAM_VIEW_DIR)/.done: $(FLOW_DIR)/sram_views.tcl
@@ -65,6 +65,7 @@ place-repair: sram-views
 # own step, detailed route, fill and GDS (6_final)
 cts: sram-views
 	$(ORFS) cts
+	$(MAKE) --no-print-directory cts-clock-own
 
 final: cts
 	$(MAKE) --no-print-directory final-own
@@ -77,19 +78,46 @@ GRT_ANTENNA_REPAIR ?= 0
 GRT_CONGESTION_ITERATIONS ?= 50
 GRT_MIN_CLK_LAYER         ?= met2
 
-# Global route of the tree database by flow/global_route.tcl, then detailed
-# route and fill by the stock steps, the ECO, and GDS
+# Global route of the tree database by flow/global_route.tcl. With
+# GRT_REPAIR, a first pass repairs slew, capacitance, setup and hold on its
+# wires and a second routes the repaired database.
+GRT_REPAIR ?= 1
+
+GRT_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/global_route.tcl \
+    MIN_CLK_ROUTING_LAYER=$(GRT_MIN_CLK_LAYER) GRT_ANTENNA_REPAIR=$(GRT_ANTENNA_REPAIR) \
+    GRT_CONGESTION_ITERATIONS=$(GRT_CONGESTION_ITERATIONS)
+
 grt-own:
 	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
-	    MIN_CLK_ROUTING_LAYER=$(GRT_MIN_CLK_LAYER) FASTROUTE_TCL=$(FLOW_DIR)/fastroute.tcl GRT_ANTENNA_REPAIR=$(GRT_ANTENNA_REPAIR) \
-	    GRT_CONGESTION_ITERATIONS=$(GRT_CONGESTION_ITERATIONS) \
-	    $(OPENROAD_CHECK) $(FLOW_DIR)/global_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_grt.log; \
-	    test -f $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/4_cts_repaired.odb $(FLOW_REPORTS)/grt_repair.rpt
+ifeq ($(GRT_REPAIR),1)
+	$(GRT_RUN) RUN_LOG_NAME_STEM=5_1_grt_repair GRT_PASS=repair GRT_INPUT=4_cts.odb
+	test -f $(FLOW_RESULTS)/4_cts_repaired.odb
+	$(GRT_RUN) RUN_LOG_NAME_STEM=5_1_grt GRT_PASS=route GRT_INPUT=4_cts_repaired.odb
+else
+	$(GRT_RUN) RUN_LOG_NAME_STEM=5_1_grt GRT_PASS=route GRT_INPUT=4_cts.odb
+endif
+	test -f $(FLOW_RESULTS)/5_1_grt.odb
+
+# Clock ECO on the tree (flow/clock_eco.tcl, placement estimate). The
+# detailed router routes a changed database again from its guides, so every
+# edit goes in ahead of it, and the global route repairs the rest.
+GRT_STAGE_ENV = MIN_CLK_ROUTING_LAYER=$(GRT_MIN_CLK_LAYER) SKEW_TRIM_TCL=$(FLOW_DIR)/skew_trim.tcl
+
+cts-clock-own:
+	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	rm -f $(FLOW_REPORTS)/clock_eco.rpt
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/clock_eco.tcl RUN_LOG_NAME_STEM=4_2_clock_eco \
+	    CLOCK_ECO_STAGE=cts $(GRT_STAGE_ENV)
+	test -f $(FLOW_REPORTS)/clock_eco.rpt
 
 route-own: grt-own
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The post-route stages below are not part of final-own. After any edit the
+# detailed router of this flow started again from all guides (run r3, section
+# 4 of runs/route_r3.rst), which costs a full detailed route.
+#
 # Post-route repair of slew, capacitance, setup, hold and antennas on
 # 5_route.odb by flow/eco.tcl, which keeps the routed original as
 # 5_route_pre_eco.odb and writes eco.rpt. ECO_DRT_END_ITER caps its
@@ -104,20 +132,18 @@ eco-own:
 	    ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
 	test -f $(FLOW_REPORTS)/eco.rpt
 
-# Clock-pin slew and the SRAM clock offsets, at ss on the routed database by
-# flow/clock_eco.tcl, with the extraction rules that make check-clocks uses
+# Clock ECO on the detailed route, with the extraction rules that make
+# check-clocks uses
 CLOCK_ECO_RCX_RULES ?= $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 
 clock-eco-own:
 	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	rm -f $(FLOW_REPORTS)/clock_eco.rpt
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_eco \
-	    CLOCK_ECO_RCX_RULES=$(CLOCK_ECO_RCX_RULES) SKEW_TRIM_TCL=$(FLOW_DIR)/skew_trim.tcl
+	    CLOCK_ECO_STAGE=route CLOCK_ECO_RCX_RULES=$(CLOCK_ECO_RCX_RULES) $(GRT_STAGE_ENV)
 	test -f $(FLOW_REPORTS)/clock_eco.rpt
 
 final-own: route-own
-	$(MAKE) --no-print-directory clock-eco-own
-	$(MAKE) --no-print-directory eco-own
 	$(ORFS) SKIP_REPORT_METRICS=1 do-finish
 	$(MAKE) --no-print-directory gds-own
 

@@ -2,18 +2,64 @@
 # global_route.tcl    Global route with overflow allowed, and antenna repair
 # ============================================================================
 #
-# openroad -exit flow/global_route.tcl, with RESULTS_DIR, REPORTS_DIR and
-# the flow's settings in the environment. It takes the place of the stock
-# step, whose incremental rounds stop on any overflow that is left, so that
-# the routed design and its overflow can be carried to detailed routing.
+# make grt-own runs this through the ORFS run target. It takes the place of
+# the stock step, whose incremental rounds stop on any overflow that is left,
+# so that the routed design and its overflow can be carried to detailed
+# routing.
 
-read_db $::env(RESULTS_DIR)/4_cts.odb
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] route_edit.tcl]
+
+set pass $::env(GRT_PASS)
+if {$pass ni {repair route}} {
+    puts "global_route: GRT_PASS is '$pass', not repair or route"
+    exit 1
+}
+if {$pass eq "repair"} {
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
+read_db $::env(RESULTS_DIR)/$::env(GRT_INPUT)
 
 source [file join [file dirname [info script]] pre_global_route.tcl]
 
 pin_access
 global_route -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+    -congestion_report_file $::env(REPORTS_DIR)/[expr {$pass eq "route" ? "congestion.rpt" : "congestion_repair.rpt"}]
+
+# ---------------------------------------------------------------- repair
+# Slew, capacitance, setup and hold are repaired on the wires of a first
+# global route, and the repaired tree database is routed again from the
+# start by a second pass. An incremental global route after the repair ran
+# for over 25 minutes without an end on the tree of r3, and one in a session
+# of its own stopped on GRT-0183 (heap underflow in maze routing).
+if {$pass eq "repair"} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set ::clock_tree_built 1
+    source $::env(PROJECT_SDC)
+    set_propagated_clock [all_clocks]
+    log_cmd estimate_parasitics -global_routing
+    set before [figures]
+    log_figures "grt_repair: before" $before
+
+    repair_design_helper
+    log_figures "grt_repair: design" [figures]
+    repair_timing_helper -setup
+    repair_timing_helper -hold
+    set after [figures]
+    log_figures "grt_repair: timing" $after
+
+    log_cmd detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+    check_placement -verbose
+
+    set report [open $::env(REPORTS_DIR)/grt_repair.rpt w]
+    puts $report "Repair on the wires of the first global route (after: the repair's own estimate)"
+    puts $report ""
+    put_figures $report $before $after
+    close $report
+
+    write_db $::env(RESULTS_DIR)/4_cts_repaired.odb
+    exit 0
+}
 
 # ---------------------------------------------------------------- antennas
 # Diodes are inserted by the antenna rounds of flow/eco.tcl. Here, 2,303

@@ -63,3 +63,75 @@ proc drop_parasitics {} {
         }
     }
 }
+
+# ---------------------------------------------------------------- figures
+set physical_types {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST \
+    ENDCAP_TOPLEFT ENDCAP_TOPRIGHT ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT}
+
+proc figures {} {
+    global physical_types
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set result {}
+    foreach corner {slow fast} {
+        dict set result setup_$corner [worst_slack -max -corner $corner]
+        dict set result hold_$corner  [worst_slack -min -corner $corner]
+    }
+    dict set result tns_slow  [total_negative_slack -max -corner slow]
+    dict set result slew      [sta::max_slew_violation_count]
+    dict set result cap       [sta::max_capacitance_violation_count]
+    dict set result setup_end [sta::endpoint_violation_count max]
+    dict set result hold_end  [sta::endpoint_violation_count min]
+
+    # Standard cells and hold buffers as make check-hold-area counts them
+    set cells 0
+    set cell_area 0.0
+    set holds 0
+    set hold_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in $physical_types || [string match *decap* [$master getName]]} {
+            continue
+        }
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+        if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+            incr holds
+            set hold_area [expr {$hold_area + $area}]
+        }
+    }
+    dict set result cells      $cells
+    dict set result hold_cells $holds
+    dict set result hold_pct   [expr {100.0 * $hold_area / $cell_area}]
+    return $result
+}
+
+proc log_figures {step values} {
+    puts [format "%-20s setup %7.3f / %7.3f  hold %7.3f / %7.3f ns (slow / fast)  tns %9.3f  slew %5d  cap %5d  cells %6d" \
+        $step [dict get $values setup_slow] [dict get $values setup_fast] \
+        [dict get $values hold_slow] [dict get $values hold_fast] [dict get $values tns_slow] \
+        [dict get $values slew] [dict get $values cap] [dict get $values cells]]
+}
+
+# Before-and-after table of the figures above
+proc put_figures {channel before after} {
+    puts $channel [format "%-38s %12s %12s" Figure Before After]
+    foreach {key label form} {
+        setup_slow "Worst setup slack, slow (ns)"          %.3f
+        setup_fast "Worst setup slack, fast (ns)"          %.3f
+        hold_slow  "Worst hold slack, slow (ns)"           %.3f
+        hold_fast  "Worst hold slack, fast (ns)"           %.3f
+        tns_slow   "Total negative setup slack, slow (ns)" %.3f
+        setup_end  "Setup endpoints failing"               %d
+        hold_end   "Hold endpoints failing"                %d
+        slew       "Slew violations"                       %d
+        cap        "Capacitance violations"                %d
+        cells      "Standard cells"                        %d
+        hold_cells "Hold buffers"                          %d
+        hold_pct   "Hold-buffer area (% of cells)"         %.3f
+    } {
+        puts $channel [format "%-38s %12s %12s" $label \
+            [format $form [dict get $before $key]] [format $form [dict get $after $key]]]
+    }
+}

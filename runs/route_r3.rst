@@ -120,16 +120,23 @@ The flow now makes every edit before the one detailed route:
 
 - the clock ECO runs on the tree database (``make cts-clock-own``, called by
   ``make cts``) with wires estimated from placement, and may move any cell;
-- slew, capacitance, setup and hold are repaired in the session of the
-  global route (``GRT_REPAIR``, default on), as the stock step does;
+- slew, capacitance, setup and hold are repaired on the wires of a first
+  global route, and the repaired tree database is routed again from the
+  start by a second pass (``GRT_REPAIR``, default on);
 - the post-route clock ECO and ECO (``make clock-eco-own``,
   ``make eco-own``) stay as targets but are no longer part of
   ``make final-own``.
 
+The stock order, repair followed by an incremental global route in the
+same session, was tried first on variant ``r3c``. Its ``repair_design`` took
+12 minutes at 4 threads (setup -2.888 ns, 5,346 slew violations before it),
+and the incremental route that followed had not ended after 25 minutes, as
+on run ``r2a``, so it was stopped and the second full pass took its place.
+
 The clock ECO on the tree of ``r3`` (variant ``r3c``, placement estimate)
 gave all nine offsets within 0.12 ns of plan and SRAM clock-pin slews of
-0.07 to 0.19 ns at ss. Its global route with the repair is recorded in the
-runs table.
+0.07 to 0.19 ns at ss. With the clock ECO, the global route of ``r3c``
+overflowed by 443 against 515.
 
 5. Open
 -------
