@@ -51,6 +51,7 @@ tb9        frozen    tree        +0.088 ns  --        +0.020       --        -- 
 tb10       frozen    tree        -0.027 ns  --        +0.021       --        --     --          clock_trunk.rst
 tb11       frozen    tree        +0.004 ns  --        +0.031       --        --     --          clock_trunk.rst
 tb7'       frozen    tree        +0.036 ns  --        +0.021       --        --     --          clock_trunk.rst
+r4         frozen    global rt.  -4.245 ns  -158.1    -0.64/-0.58  953       --     --          route_r3.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
 WNS of the global-route rows is the placed figure of the same run; for p1
@@ -67,4 +68,5 @@ the detailed router's count at the end of its route (22 iterations). The
 row of the routed ``r3`` gives the figures of its sign-off run, where hold
 is at ss and ff and the TNS is the sum over the failing endpoints. The
 ``tree`` rows give the post-tree repair at ss with wires estimated from
-placement.
+placement, and the ``r4`` row the figures before repair on its first global
+route.

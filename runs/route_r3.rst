@@ -138,7 +138,35 @@ gave all nine offsets within 0.12 ns of plan and SRAM clock-pin slews of
 0.07 to 0.19 ns at ss. With the clock ECO, the global route of ``r3c``
 overflowed by 443 against 515.
 
-5. Open
+5. First pass of the new flow
+-----------------------------
+
+Run ``r4`` takes the placement of ``r1``, the trunk of
+``runs/clock_trunk.rst`` section 4 and the clock ECO on the tree. The clock
+ECO found no register clock pin over 0.20 ns at ss and trimmed the SRAM
+chains to within 0.11 ns of plan, with clock-pin slews of 0.07 to 0.21 ns
+(placement estimate). The first global route of ``grt-own`` overflowed by
+953, against 515 on ``r3``, and its repair pass gave these figures
+(estimated from that route):
+
+===========================  ================  ================
+Figure                       Before repair     After
+                                               ``repair_design``
+===========================  ================  ================
+Setup at ss / ff (ns)        -4.245 / +2.079   -3.035 / +3.138
+Hold at ss / ff (ns)         -0.644 / -0.584   -0.640 / -0.584
+Total negative setup (ns)    -158.1            -91.3
+Slew / capacitance pins      5,247 / 51        87 / 1
+===========================  ================  ================
+
+``repair_design`` took 14 minutes at 12 threads. The setup repair that
+followed was still at -1.777 ns on ``clk_core_gate_clone_188/GATE``, a
+cloned gate's enable, after 20 minutes, when the run was stopped, so ``r4``
+has no second global route, detailed route or sign-off run yet. The
+enables of the cloned gates, which missed setup on 831 endpoints in the
+first pass (``runs/first_pass.rst``), are again the worst setup paths.
+
+6. Open
 -------
 
 Antenna repair has no working place yet: the route step's own repair
