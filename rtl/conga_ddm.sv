@@ -136,6 +136,7 @@ module conga_ddm #(
 
     // Time base outputs, described in time_base.sv
     logic        sample_strobe;
+    logic        sample_accept;
     logic [2:0]  frame_cycle;
     logic [9:0]  cur_seg_sample;
     logic [3:0]  cur_seg_index;
@@ -216,6 +217,7 @@ module conga_ddm #(
         .nxt_ms_first   (nxt_ms_first),
         .nxt_zero       (nxt_zero),
         .sample_strobe  (sample_strobe),
+        .sample_accept  (sample_accept),
         .zen_i          (zen_i),
         .zen_q          (zen_q),
         .nad_i          (nad_i),
@@ -279,7 +281,7 @@ module conga_ddm #(
             .clk           (clk_core),
             .rst_n         (core_rst_n),
             .scan_en       (scan_en),
-            .sample_strobe (sample_strobe),
+            .sample_accept (sample_accept),
             .frame_cycle   (frame_cycle),
             .nxt_zero      (nxt_zero),
             .nxt_ms_first  (nxt_ms_first),

@@ -18,6 +18,7 @@ module fe_port (
     input  logic        nxt_ms_first,
     input  logic        nxt_zero,
     output logic        sample_strobe,
+    output logic        sample_accept,
     output logic [1:0]  zen_i,
     output logic [1:0]  zen_q,
     output logic [1:0]  nad_i,
@@ -97,6 +98,10 @@ module fe_port (
     always_ff @(posedge clk) begin
         strobe_sample <= pin_sample;
     end
+
+    // The strobe's next value, for units that keep a copy of the strobe
+    // register of their own beside their clock gates
+    assign sample_accept = accept;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -7,7 +7,7 @@ module track_channel (
     input  logic             rst_n,
     input  logic             scan_en,
 
-    input  logic             sample_strobe,
+    input  logic             sample_accept,
     input  logic [2:0]       frame_cycle,
     input  logic             nxt_zero,
     input  logic             nxt_ms_first,
@@ -41,6 +41,23 @@ module track_channel (
     localparam logic [9:0] CHIP_LAST = 10'd1022;
 
     // ------------------------------------------------------------------------
+    // Sample strobe
+    // ------------------------------------------------------------------------
+
+    // The channel keeps its own copy of the front end's strobe register
+    // (same next value, same reset), so that the strobe reaches the clock
+    // gate's enable from beside it rather than from the west port.
+    logic sample_strobe;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_strobe <= 1'b0;
+        end else begin
+            sample_strobe <= sample_accept;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Start and stop
     // ------------------------------------------------------------------------
 
@@ -61,7 +78,15 @@ module track_channel (
 
     // The channel clocks at its sample edges, in frame cycles 0 and 1 while
     // running, in frame cycle 2 of the correlator pipeline, through the C/A
-    // generator's jump and on a dump hand-over.
+    // generator's jump and while a dump waits for the loop unit. The wait
+    // (dump_valid, a register of the channel) stands in for the hand-over
+    // itself (dump_taken, decoded in the loop unit from the slot counter),
+    // so that the enable has no path from the loop unit: a hand-over comes
+    // only while a dump waits, and a dump waits only while the channel
+    // runs. The added edges fall in frame cycles 2 to 4 with no strobe, no
+    // start, no C/A jump or step and no frame-cycle-2 correlation, where every
+    // register holds its value except the C/A generator's index shifter,
+    // which is read only in the five cycles after the jump that loads it.
     logic correlate;
     logic ca_busy;
     logic gate_enable;
@@ -71,7 +96,7 @@ module track_channel (
                       || (sample_strobe && (running || jump || start))
                       || (running && (frame_cycle[2:1] == 2'b00))
                       || (correlate && (frame_cycle == 3'd2))
-                      || dump_taken;
+                      || dump_valid;
 
     clock_gate u_gate (
         .clk     (clk),
