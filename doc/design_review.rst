@@ -252,7 +252,91 @@ each finding.
        the face of each port.
      - Reading of ``doc/spec.rst`` at adoption
 
-4. Open items
+4. Clock-gate enable review
+===========================
+
+After the clock tree, the enables of the channel clock gates
+(``u_gate.u_icg`` and its clones) were the worst setup endpoints, because
+the gate takes its clock at the trunk while the enable came from far away.
+On the placement estimate of run ``r4`` at ss, 122 of the 259 gate enable
+pins had their worst path from ``u_time_base.cur_slot`` through the loop
+unit's ``dump_taken`` decode, and 71 from ``u_fe_port.sample_strobe``. The
+change, made after RTL freeze, was reviewed by simulating the old and new
+RTL side by side in Icarus and comparing their outputs in every cycle. The
+table below gives the change with what was checked, then each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Change
+     - Each channel keeps its own copy of the strobe register, loaded from the
+       front end's ``accept`` (new port ``sample_accept``) with the same reset,
+       and the gate enable takes ``dump_valid`` in place of ``dump_taken``.
+       Checked: the old and new ``track_channel`` side by side, with the real
+       ``fe_port`` and ``time_base``, and every output and the strobe copy
+       compared with the front end's strobe in every cycle, 23,500,044 cycles
+       over 11 seeds. The stimulus held 4,609 starts, 718 stops, 410 core
+       resets (asserted between clock edges), 549,888 valids before the cadence
+       allowed them, front-end pauses of up to 400 cycles, ``scan_en`` bursts
+       (14,255 cycles), 1,639 dumps and 1,278 hand-overs, 324 restarts or stops
+       and 135 resets while a dump waited, and runs with hand-overs skipped or
+       never made (140 dumps overwritten). The whole block, old and new RTL,
+       was also run for 314,747 core cycles (loops closed, restarts and stops
+       through the ring, early valids and pauses, a core reset in mid-run, 118
+       hand-overs) and its ports, channel and loop outputs and bit-buffer
+       writes traced.
+     - --
+     - No difference in any compared cycle, at the unit or the top level. The
+       four-state reset simulation passes on the new RTL (no unknown in 27,465
+       core cycles after reset). A copy with a reset value of 1, and one whose
+       gate misses the hand-over, were both caught (595 and 254,567 differing
+       cycles in 300,000). The synthesized netlist keeps one strobe copy in
+       each channel. Neither the bench nor the model reads the changed ports.
+     - Side-by-side simulations of the review, not kept in the repository;
+       ``make xprop-sim``
+   * - CR-1
+     - The ``dump_valid`` term is never needed. A hand-over comes only in frame
+       cycle 2 while ``correlate`` is set, so the term ``correlate &&
+       (frame_cycle == 3'd2)`` already opens the gate there, in the old design
+       as in the new. A copy with no such term matched the old design in every
+       cycle of the runs that hand over as the loop unit does (22,500,040
+       cycles) and at the top level. The term only adds clock edges, all of
+       them in frame cycles 3 and 4 (329 and 377 in 1,500,004 cycles), about 6
+       a hand-over. Through a front-end pause while a dump waits, the gate
+       stays open in every cycle (278 cycles in a row in the simulation).
+     - Minor
+     - Drop the term, so that the enable has no input from the dump state or
+       the loop unit, and restate the comment in ``track_channel.sv`` and the
+       clock-gate paragraph of spec section 10. Note that this form relies on
+       the loop unit handing over only in frame cycle 2: with random hand-over
+       pulses the copy without the term differed in 222 of 1,000,004 cycles,
+       and the ``dump_valid`` form in none.
+     - Side-by-side simulation with the term removed, as above
+   * - CR-2
+     - The clock-gate paragraph that the change adds to spec section 10 says
+       that a channel forms its enable from registers of its own. The enable
+       still reads ``frame_cycle`` from the time base (the ``running`` and
+       ``correlate`` terms), and the start term reads ``nxt_zero`` and
+       ``nxt_ms_first`` from the time base and ``pending`` and ``enable`` from
+       the settings registers, all with the same far fan-out to the gates. The
+       change leaves these, and the 66 enable pins whose worst path was not
+       through ``cur_slot`` or the strobe.
+     - Minor
+     - Restate section 10 to name the inputs that stay remote. Give each
+       channel its own frame counter from its own strobe copy (reset to 4,
+       cleared at the strobe, counting to 4, as in ``time_base``), which equals
+       ``frame_cycle`` in every cycle for the same reason as the strobe copy.
+       The timing of the start term is to be read on the next tree.
+     - Open. Setup at ss of every gate enable after the tree, not yet run on
+       this RTL
+
+5. Open items
 =============
 
 Items whose covering run has not passed yet are listed in the README's table
