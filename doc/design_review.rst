@@ -311,12 +311,11 @@ table below gives the change with what was checked, then each finding.
        a hand-over. Through a front-end pause while a dump waits, the gate
        stays open in every cycle (278 cycles in a row in the simulation).
      - Minor
-     - Drop the term, so that the enable has no input from the dump state or
-       the loop unit, and restate the comment in ``track_channel.sv`` and the
-       clock-gate paragraph of spec section 10. Note that this form relies on
-       the loop unit handing over only in frame cycle 2: with random hand-over
-       pulses the copy without the term differed in 222 of 1,000,004 cycles,
-       and the ``dump_valid`` form in none.
+     - Kept as it is. Without the term the channel would rely on the loop
+       unit handing over only in frame cycle 2 (with random hand-over pulses
+       the copy without the term differed in 222 of 1,000,004 cycles, and the
+       ``dump_valid`` form in none). The added edges, about six a dump, cost
+       little against a dump a millisecond.
      - Side-by-side simulation with the term removed, as above
    * - CR-2
      - The clock-gate paragraph that the change adds to spec section 10 says
@@ -328,11 +327,13 @@ table below gives the change with what was checked, then each finding.
        change leaves these, and the 66 enable pins whose worst path was not
        through ``cur_slot`` or the strobe.
      - Minor
-     - Restate section 10 to name the inputs that stay remote. Give each
-       channel its own frame counter from its own strobe copy (reset to 4,
-       cleared at the strobe, counting to 4, as in ``time_base``), which equals
-       ``frame_cycle`` in every cycle for the same reason as the strobe copy.
-       The timing of the start term is to be read on the next tree.
+     - Section 10 restated to name the inputs that stay remote. No frame
+       counter copy for now: on the same estimate the worst enable path from
+       ``frame_cycle`` had 6.54 ns of slack, and the 66 other pins 2.74 ns or
+       more, against 0.04 to 0.17 ns from the strobe and ``cur_slot``. A
+       channel frame counter from its own strobe copy (reset to 4, cleared at
+       the strobe, counting to 4, as in ``time_base``) stays the next step if
+       the routed design needs it.
      - Open. Setup at ss of every gate enable after the tree, not yet run on
        this RTL
 
