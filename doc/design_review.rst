@@ -327,15 +327,16 @@ table below gives the change with what was checked, then each finding.
        change leaves these, and the 66 enable pins whose worst path was not
        through ``cur_slot`` or the strobe.
      - Minor
-     - Section 10 restated to name the inputs that stay remote. No frame
-       counter copy for now: on the same estimate the worst enable path from
-       ``frame_cycle`` had 6.54 ns of slack, and the 66 other pins 2.74 ns or
-       more, against 0.04 to 0.17 ns from the strobe and ``cur_slot``. A
-       channel frame counter from its own strobe copy (reset to 4, cleared at
-       the strobe, counting to 4, as in ``time_base``) stays the next step if
-       the routed design needs it.
-     - Open. Setup at ss of every gate enable after the tree, not yet run on
-       this RTL
+     - Section 10 restated to name the inputs that stay remote. The finding
+       stands: on the placement of run ``r5`` (this RTL, placement estimate
+       at ss) the worst enable paths start at ``frame_cycle[2]`` (0.008 ns,
+       35 pins) and ``nxt_zero`` (0.033 ns, 105 pins), and the strobe copies
+       now lead to 21 pins at 6.88 ns or more. A channel frame counter from
+       its own strobe copy (reset to 4, cleared at the strobe, counting to 4,
+       as in ``time_base``) and copies of the boundary flags are the next
+       RTL step, unless the gates move to the leaves of the tree.
+     - Open. Placement estimate of ``r5``; the routed figure follows its
+       detailed route
 
 5. Open items
 =============
