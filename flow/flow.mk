@@ -80,23 +80,32 @@ GRT_MIN_CLK_LAYER         ?= met2
 
 # Global route of the tree database by flow/global_route.tcl. With
 # GRT_REPAIR, a first pass repairs slew, capacitance, setup and hold on its
-# wires and a second routes the repaired database.
-GRT_REPAIR ?= 1
+# wires. With GRT_DIODES, a pass places diodes at the pins that break an
+# antenna rule on its wires. The last pass routes the edited database.
+GRT_REPAIR  ?= 1
+GRT_DIODES  ?= 1
+GRT_JUMPERS ?= 1
 
 GRT_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/global_route.tcl \
-    MIN_CLK_ROUTING_LAYER=$(GRT_MIN_CLK_LAYER) GRT_ANTENNA_REPAIR=$(GRT_ANTENNA_REPAIR) \
+    MIN_CLK_ROUTING_LAYER=$(GRT_MIN_CLK_LAYER) GRT_ANTENNA_REPAIR=$(GRT_ANTENNA_REPAIR) GRT_JUMPERS=$(GRT_JUMPERS) \
     GRT_CONGESTION_ITERATIONS=$(GRT_CONGESTION_ITERATIONS)
+
+GRT_REPAIRED = $(if $(filter 1,$(GRT_REPAIR)),4_cts_repaired.odb,4_cts.odb)
+GRT_ROUTED   = $(if $(filter 1,$(GRT_DIODES)),4_cts_diodes.odb,$(GRT_REPAIRED))
 
 grt-own:
 	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	rm -f $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/4_cts_repaired.odb $(FLOW_REPORTS)/grt_repair.rpt
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/4_cts_repaired.odb $(FLOW_RESULTS)/4_cts_diodes.odb \
+	    $(FLOW_REPORTS)/grt_repair.rpt
 ifeq ($(GRT_REPAIR),1)
 	$(GRT_RUN) RUN_LOG_NAME_STEM=5_1_grt_repair GRT_PASS=repair GRT_INPUT=4_cts.odb
 	test -f $(FLOW_RESULTS)/4_cts_repaired.odb
-	$(GRT_RUN) RUN_LOG_NAME_STEM=5_1_grt GRT_PASS=route GRT_INPUT=4_cts_repaired.odb
-else
-	$(GRT_RUN) RUN_LOG_NAME_STEM=5_1_grt GRT_PASS=route GRT_INPUT=4_cts.odb
 endif
+ifeq ($(GRT_DIODES),1)
+	$(GRT_RUN) RUN_LOG_NAME_STEM=5_1_grt_diodes GRT_PASS=diodes GRT_INPUT=$(GRT_REPAIRED)
+	test -f $(FLOW_RESULTS)/4_cts_diodes.odb
+endif
+	$(GRT_RUN) RUN_LOG_NAME_STEM=5_1_grt GRT_PASS=route GRT_INPUT=$(GRT_ROUTED)
 	test -f $(FLOW_RESULTS)/5_1_grt.odb
 
 # Clock ECO on the tree (flow/clock_eco.tcl, placement estimate). The

@@ -11,20 +11,25 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] route_edit.tcl]
 
 set pass $::env(GRT_PASS)
-if {$pass ni {repair route}} {
-    puts "global_route: GRT_PASS is '$pass', not repair or route"
+if {$pass ni {repair diodes route}} {
+    puts "global_route: GRT_PASS is '$pass', not repair, diodes or route"
     exit 1
 }
-if {$pass eq "repair"} {
-    source $::env(SCRIPTS_DIR)/read_liberty.tcl
-}
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(GRT_INPUT)
+
+# The router takes its clock nets from the constraints. Without them it
+# found no clock net (GRT-0019 on r3 and r4), so the tree was routed as
+# signals, below MIN_CLK_ROUTING_LAYER and without the clock nets' order.
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] pre_global_route.tcl]
 
 pin_access
 global_route -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/[expr {$pass eq "route" ? "congestion.rpt" : "congestion_repair.rpt"}]
+    -congestion_report_file $::env(REPORTS_DIR)/[expr {$pass eq "route" ? "congestion.rpt" : "congestion_$pass.rpt"}]
 
 # ---------------------------------------------------------------- repair
 # Slew, capacitance, setup and hold are repaired on the wires of a first
@@ -34,9 +39,6 @@ global_route -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITER
 # of its own stopped on GRT-0183 (heap underflow in maze routing).
 if {$pass eq "repair"} {
     source $::env(PLATFORM_DIR)/setRC.tcl
-    set ::clock_tree_built 1
-    source $::env(PROJECT_SDC)
-    set_propagated_clock [all_clocks]
     log_cmd estimate_parasitics -global_routing
     set before [figures]
     log_figures "grt_repair: before" $before
@@ -61,10 +63,30 @@ if {$pass eq "repair"} {
     exit 0
 }
 
+# ---------------------------------------------------------------- diodes
+# A diode goes beside every pin that breaks an antenna rule on this pass's
+# wires, and the next pass routes the database with its diodes from the
+# start. On r3 the global router's check found 760 nets and the routed
+# design 712.
+if {$pass eq "diodes"} {
+    source [file join [file dirname [info script]] antenna_diodes.tcl]
+    check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_diodes.log
+    insert_antenna_diodes $::env(REPORTS_DIR)/grt_antennas_diodes.log sky130_fd_sc_hd__diode_2
+    write_db $::env(RESULTS_DIR)/4_cts_diodes.odb
+    exit 0
+}
+
+# ---------------------------------------------------------------- jumpers
+# Jumpers lift the wire next to a violating pin to the layer above, on the
+# global route itself, so the guides carry them to the detailed router.
+if {![info exists ::env(GRT_JUMPERS)] || $::env(GRT_JUMPERS)} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -allow_congestion
+}
+
 # ---------------------------------------------------------------- antennas
-# Diodes are inserted by the antenna rounds of flow/eco.tcl. Here, 2,303
-# diodes on run base and 2,452 on run r2a were followed by incremental
-# reroutes of 3,063 and 4,004 nets that had not ended after 35 and 38 minutes.
+# The stock repair: 2,303 diodes on run base and 2,452 on run r2a were
+# followed by incremental reroutes of 3,063 and 4,004 nets that had not
+# ended after 35 and 38 minutes.
 if {$::env(GRT_ANTENNA_REPAIR)} {
     repair_antennas -iterations 5 -ratio_margin 30
     check_placement -verbose

@@ -1,0 +1,58 @@
+# ============================================================================
+# antenna_diodes.tcl    Diodes at antenna-violating pins before routing
+# ============================================================================
+#
+# The stock repair follows each diode with an incremental global route,
+# which had not ended after 35 minutes on run base. Here the diodes are
+# placed from the global router's antenna report on a database that the
+# next pass routes again from the start.
+
+proc antenna_pins {report_file} {
+    set pins {}
+    set net ""
+    set pin ""
+    set channel [open $report_file r]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[string match "*VIOLATED*" $line] && $pin ne ""} {
+            dict set pins $pin $net
+        }
+    }
+    close $channel
+    return $pins
+}
+
+proc insert_antenna_diodes {report_file master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "antenna_diodes: no master $master_name"
+    }
+    set pins [antenna_pins $report_file]
+    set names {}
+    set count 0
+
+    dict for {pin_name net_name} $pins {
+        set iterm [$block findITerm $pin_name]
+        set net [$block findNet $net_name]
+        if {$iterm eq "NULL" || $net eq "NULL"} {
+            error "antenna_diodes: '$pin_name' on '$net_name' not in the database"
+        }
+        set sink [$iterm getInst]
+        set name "antenna_diode_$count"
+        incr count
+        set diode [odb::dbInst_create $block $master $name]
+        [$diode findITerm DIODE] connect $net
+        set box [$sink getBBox]
+        $diode setLocation [$box xMin] [$box yMin]
+        $diode setPlacementStatus PLACED
+        lappend names $name
+    }
+
+    global_connect
+    legalize_edited $names
+    puts "antenna_diodes: [llength $names] diodes at [dict size $pins] pins"
+    return [llength $names]
+}
