@@ -11,16 +11,24 @@ proc antenna_pins {report_file} {
     set pins {}
     set net ""
     set pin ""
+    set violations 0
     set channel [open $report_file r]
     while {[gets $channel line] >= 0} {
         if {[regexp {^Net: (\S+)} $line -> net]} {
             set pin ""
         } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-        } elseif {[string match "*VIOLATED*" $line] && $pin ne ""} {
+        } elseif {[string match "*VIOLATED*" $line]} {
+            incr violations
+            if {$pin eq ""} {
+                error "antenna_diodes: a violation outside a pin in $report_file: $line"
+            }
             dict set pins $pin $net
         }
     }
     close $channel
+    if {$violations > 0 && [dict size $pins] == 0} {
+        error "antenna_diodes: $violations violations but no pin read from $report_file"
+    }
     return $pins
 }
 
