@@ -607,11 +607,12 @@ flags.
 Clock gates (``sky130_fd_sc_hd__sdlclkp``, test enable on ``scan_en``) gate
 each channel and each group of about six correlators. A gate's clock arrives
 ahead of its registers' clocks by the depth of the tree below it, so the
-enable of a channel's gate avoids the two sources with the widest fan-out.
-The channel keeps its own copy of the strobe register, and the gate stays
-open while a dump waits rather than decoding the loop unit's hand-over. The
-frame cycle, the boundary flags and the channel settings still come from the
-time base and the settings registers. Full scan uses one
+enable of a channel's gate is formed from registers beside it. The channel
+keeps its own copies of the strobe register and of the time base's frame
+cycle, ``nxt_zero`` and ``nxt_ms_first``, and the gate stays open while a
+dump waits rather than decoding the loop unit's hand-over. Only the
+channel's enable and pending settings come from the settings registers.
+Full scan uses one
 chain set per clock domain (eight ``clk_core`` chains, one ``clk_pl``, one
 ``clk_ring``), stitched by placement, so no chain crosses a domain. In
 ``test_mode`` the reset synchronizers pass the reset pins through. The

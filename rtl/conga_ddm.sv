@@ -146,6 +146,7 @@ module conga_ddm #(
     logic [31:0] cur_ms;
     logic        nxt_zero;
     logic        nxt_ms_first;
+    logic        next_ms_first;
     logic        nxt_page_first;
     logic        prev_ms_valid;
     logic        prev_ms_first_look;
@@ -239,6 +240,7 @@ module conga_ddm #(
         .cur_ms             (cur_ms),
         .nxt_zero           (nxt_zero),
         .nxt_ms_first       (nxt_ms_first),
+        .next_ms_first      (next_ms_first),
         .nxt_page_first     (nxt_page_first),
         .prev_ms_valid      (prev_ms_valid),
         .prev_ms_first_look (prev_ms_first_look),
@@ -282,9 +284,7 @@ module conga_ddm #(
             .rst_n         (core_rst_n),
             .scan_en       (scan_en),
             .sample_accept (sample_accept),
-            .frame_cycle   (frame_cycle),
-            .nxt_zero      (nxt_zero),
-            .nxt_ms_first  (nxt_ms_first),
+            .next_ms_first (next_ms_first),
             .zen_i         (zen_i),
             .zen_q         (zen_q),
             .enable        (ch_enable[c]),

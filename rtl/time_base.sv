@@ -17,6 +17,7 @@ module time_base (
     output logic [31:0] cur_ms,
     output logic        nxt_zero,
     output logic        nxt_ms_first,
+    output logic        next_ms_first,
     output logic        nxt_page_first,
     output logic        prev_ms_valid,
     output logic        prev_ms_first_look,
@@ -69,6 +70,7 @@ module time_base (
 
     assign next_seg_last = (next_seg_sample == SEGMENT_LAST);
     assign next_ms_last  = next_seg_last && (next_seg_index == 4'd15);
+    assign next_ms_first = next_ms_last;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

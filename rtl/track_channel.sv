@@ -8,9 +8,7 @@ module track_channel (
     input  logic             scan_en,
 
     input  logic             sample_accept,
-    input  logic [2:0]       frame_cycle,
-    input  logic             nxt_zero,
-    input  logic             nxt_ms_first,
+    input  logic             next_ms_first,
     input  logic [1:0]       zen_i,
     input  logic [1:0]       zen_q,
 
@@ -41,19 +39,37 @@ module track_channel (
     localparam logic [9:0] CHIP_LAST = 10'd1022;
 
     // ------------------------------------------------------------------------
-    // Sample strobe
+    // Sample frame
     // ------------------------------------------------------------------------
 
-    // The channel keeps its own copy of the front end's strobe register
-    // (same next value, same reset), so that the strobe reaches the clock
-    // gate's enable from beside it rather than from the west port.
-    logic sample_strobe;
+    // The channel keeps its own copies of the front end's strobe register and
+    // of the time base's frame cycle and boundary flags (same next values,
+    // same resets), so that they reach the clock gate's enable from beside it
+    // rather than from across the die.
+    logic       sample_strobe;
+    logic [2:0] frame_cycle;
+    logic       nxt_zero;
+    logic       nxt_ms_first;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_strobe <= 1'b0;
         end else begin
             sample_strobe <= sample_accept;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_cycle  <= 3'd4;
+            nxt_zero     <= 1'b1;
+            nxt_ms_first <= 1'b1;
+        end else if (sample_strobe) begin
+            frame_cycle  <= 3'd0;
+            nxt_zero     <= 1'b0;
+            nxt_ms_first <= next_ms_first;
+        end else if (frame_cycle != 3'd4) begin
+            frame_cycle <= frame_cycle + 3'd1;
         end
     end
 
