@@ -338,6 +338,89 @@ table below gives the change with what was checked, then each finding.
      - Open. Placement estimate of ``r5``; the routed figure follows its
        detailed route
 
+4.1 Channel frame registers
+---------------------------
+
+The second step of the change answers CR-2. Each channel keeps its own frame
+counter and its own ``nxt_zero`` and ``nxt_ms_first`` registers beside its
+strobe copy. They reset to the values of the time base's registers and load
+the same next values at the channel's strobe. The next value of
+``nxt_ms_first`` leaves ``time_base`` on a new output, ``next_ms_first``, and
+the channel ports ``frame_cycle``, ``nxt_zero`` and ``nxt_ms_first`` are
+removed. The step was reviewed as the first was, and each copy was also
+compared with the time base's register in every cycle. The table below gives
+the step with what was checked, then each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Step 2
+     - Checked: the old and new ``track_channel`` and ``time_base`` side by
+       side, three channel pairs on one ``fe_port``. Every channel output,
+       gate enable and time-base output was compared in every cycle from
+       before the first reset, and so was each channel's strobe, frame
+       counter, ``nxt_zero`` and ``nxt_ms_first`` against the registers of
+       ``fe_port`` and ``time_base``. The runs total 11,500,072 cycles over 9
+       seeds. Four runs kept the full millisecond (61 millisecond edges in
+       7,000,032 cycles). In the others both time bases had their segment cut
+       to 11, 5 or 2 samples, so that an edge came every 176, 80 or 32
+       samples (8,874 edges). The stimulus held 68 core resets (asserted
+       between clock edges, 1 to 60 cycles long, 62 with a channel running),
+       106 starts at sample 0, 14,982 starts and 3,722 stops at millisecond
+       edges through the pending flag, 2,082 channel writes in the strobe
+       cycle of an edge, 18 returns of ``RUN`` without a reset, 269,925
+       valids before the cadence allowed them, 1,291,874 cycles with the
+       frame cycle held at 4 (up to 501 in a row) and 6,049 cycles of
+       ``scan_en``. The whole block, old and new RTL, was also run for
+       719,894 core cycles and traced as in the first step. That run holds
+       two core resets in mid-run (one of 41 cycles), restarts, stops and
+       starts written through the ring, some of them as a millisecond closes,
+       7 millisecond edges and 191 hand-overs.
+     - --
+     - No difference in any compared cycle. The two traces of the block
+       (488,290 lines) are identical, and no channel's copies differed from
+       the time base inside it. The four-state reset simulation passes on the
+       new RTL (no unknown in 27,465 core cycles after reset). Copies with a
+       changed reset value (``nxt_zero``, ``nxt_ms_first`` or the frame
+       counter) or a frame counter that stops at 3 were all caught by the
+       comparison of the copies (222, 222, 186 and 88,059 differing channel
+       cycles in 100,008 cycles of three pairs). Three of the four change
+       no channel output, because ``nxt_zero`` masks ``nxt_ms_first`` at
+       sample 0 and frame cycles 3 and 4 are decoded alike. No timing was
+       run on this RTL.
+     - Side-by-side simulations of the review, not kept in the repository;
+       ``make xprop-sim``
+   * - CR-3
+     - The clock-gate paragraph of spec section 10 still says that the frame
+       cycle and the boundary flags come from the time base. After this step
+       they are registers of the channel, and of the enable's inputs only
+       ``enable`` and ``pending`` (through the start term) come from the
+       settings registers. The new output ``next_ms_first`` is not among the
+       time-base fields of spec section 11.1.
+     - Minor
+     - Restate the paragraph of section 10, and add ``next_ms_first`` (the
+       value that ``nxt_ms_first`` takes at the next sample edge) to the
+       table of section 11.1.
+     - Reading
+   * - CR-4
+     - Section 4 of ``tb/README.rst`` names the surviving control mutant 111
+       as ``track_channel.sv:137``. The step inserts 16 lines above it, so
+       the mutated compare (``frame_cycle == 3'd0`` for ``carr_carry``) is
+       now line 153 and line 137 is a comment. The step also adds five
+       flip-flops and their logic to every channel, and the mutants are
+       drawn from the logic that Yosys builds from the RTL, so the numbered
+       draw and its survivors can change.
+     - Minor
+     - Take the survivors from the mutant check on this RTL and update the
+       table, its line numbers and the counts quoted with it.
+     - ``make mutants`` on this RTL
+
 5. Open items
 =============
 
