@@ -392,34 +392,19 @@ the step with what was checked, then each finding.
        comparison of the copies (222, 222, 186 and 88,059 differing channel
        cycles in 100,008 cycles of three pairs). Three of the four change
        no channel output, because ``nxt_zero`` masks ``nxt_ms_first`` at
-       sample 0 and frame cycles 3 and 4 are decoded alike. No timing was
-       run on this RTL.
+       sample 0 and frame cycles 3 and 4 are decoded alike. The step's new
+       clock-gate paragraph in spec section 10 matches the RTL, and section
+       4 of ``tb/README.rst`` now gives mutant 111 at line 153, where the
+       mutated compare is. No timing was run on this RTL.
      - Side-by-side simulations of the review, not kept in the repository;
        ``make xprop-sim``
    * - CR-3
-     - The clock-gate paragraph of spec section 10 still says that the frame
-       cycle and the boundary flags come from the time base. After this step
-       they are registers of the channel, and of the enable's inputs only
-       ``enable`` and ``pending`` (through the start term) come from the
-       settings registers. The new output ``next_ms_first`` is not among the
-       time-base fields of spec section 11.1.
+     - The new output ``next_ms_first`` is not among the time-base fields of
+       spec section 11.1, although every channel now depends on it.
      - Minor
-     - Restate the paragraph of section 10, and add ``next_ms_first`` (the
-       value that ``nxt_ms_first`` takes at the next sample edge) to the
-       table of section 11.1.
+     - Add ``next_ms_first`` to the table of section 11.1, as the value that
+       ``nxt_ms_first`` takes at the next sample edge.
      - Reading
-   * - CR-4
-     - Section 4 of ``tb/README.rst`` names the surviving control mutant 111
-       as ``track_channel.sv:137``. The step inserts 16 lines above it, so
-       the mutated compare (``frame_cycle == 3'd0`` for ``carr_carry``) is
-       now line 153 and line 137 is a comment. The step also adds five
-       flip-flops and their logic to every channel, and the mutants are
-       drawn from the logic that Yosys builds from the RTL, so the numbered
-       draw and its survivors can change.
-     - Minor
-     - Take the survivors from the mutant check on this RTL and update the
-       table, its line numbers and the counts quoted with it.
-     - ``make mutants`` on this RTL
 
 5. Open items
 =============
