@@ -403,7 +403,7 @@ the step with what was checked, then each finding.
        spec section 11.1, although every channel now depends on it.
      - Minor
      - Add ``next_ms_first`` to the table of section 11.1, as the value that
-       ``nxt_ms_first`` takes at the next sample edge.
+       ``nxt_ms_first`` takes at the next sample edge. Done.
      - Reading
 
 5. Open items

@@ -656,6 +656,8 @@ Field                     Meaning
                           next is sample 0)
 ``nxt_ms_first``          *s* + 1 starts a millisecond (also true for
                           sample 0)
+``next_ms_first``         the value of ``nxt_ms_first`` after the sample edge
+                          of *s* + 1, loaded by the channels' own copies
 ``nxt_page_first``        *s* + 1 starts a page (also true for sample 0)
 ``prev_ms_valid``         *M* >= 1
 ``prev_ms_first_look``    millisecond *M* - 1 was the first look of its page
