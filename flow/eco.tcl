@@ -45,6 +45,7 @@ if {$fresh_route} {
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $original
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 

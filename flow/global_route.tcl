@@ -17,6 +17,7 @@ if {$pass ni {repair diodes route}} {
 }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(GRT_INPUT)
+set_dont_use $::env(DONT_USE_CELLS)
 
 # The router takes its clock nets from the constraints. Without them it
 # found no clock net (GRT-0019 on r3 and r4), so the tree was routed as

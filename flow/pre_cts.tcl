@@ -6,6 +6,11 @@
 # clock pins are scheduled early instead, so they are taken off clk_core
 # here, left open, and hung on the built tree by flow/post_cts.tcl.
 
+# The stock step sets its cells' exclusions only after this hook, and the
+# trunk's repair_design placed probe cells (sky130_fd_sc_hd__probe_p_8,
+# output on met5) on run r6, which the global router then could not reach.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 
 set held 0
