@@ -52,6 +52,9 @@ tb10       frozen    tree        -0.027 ns  --        +0.021       --        -- 
 tb11       frozen    tree        +0.004 ns  --        +0.031       --        --     --          clock_trunk.rst
 tb7'       frozen    tree        +0.036 ns  --        +0.021       --        --     --          clock_trunk.rst
 r4         frozen    global rt.  -4.245 ns  -158.1    -0.64/-0.58  953       --     --          route_r3.rst
+r4         frozen    global rt.  -1.079 ns  -9.4      +0.26/-0.06  1,197     --     --          route_r3.rst
+r4d        frozen    global rt.  --         --        --           1,572     --     --          grt_antenna.rst
+r5         62ac509   global rt.  -0.535 ns  -2.8      +0.24/+0.02  2,063     --     --          grt_antenna.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
 WNS of the global-route rows is the placed figure of the same run; for p1
@@ -68,5 +71,6 @@ the detailed router's count at the end of its route (22 iterations). The
 row of the routed ``r3`` gives the figures of its sign-off run, where hold
 is at ss and ff and the TNS is the sum over the failing endpoints. The
 ``tree`` rows give the post-tree repair at ss with wires estimated from
-placement, and the ``r4`` row the figures before repair on its first global
-route.
+placement, and the first ``r4`` row the figures before repair on its first
+global route. The second ``r4`` row and the ``r5`` row give the figures
+after the repair pass at global route and the overflow of the last pass.

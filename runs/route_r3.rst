@@ -161,10 +161,30 @@ Slew / capacitance pins      5,247 / 51        87 / 1
 
 ``repair_design`` took 14 minutes at 12 threads. The setup repair that
 followed was still at -1.777 ns on ``clk_core_gate_clone_188/GATE``, a
-cloned gate's enable, after 20 minutes, when the run was stopped, so ``r4``
-has no second global route, detailed route or sign-off run yet. The
+cloned gate's enable, after 20 minutes, when the run was first stopped. The
 enables of the cloned gates, which missed setup on 831 endpoints in the
 first pass (``runs/first_pass.rst``), are again the worst setup paths.
+
+Run again to its end with the same database and thread count, the setup
+repair stopped by itself after 1,236 s at -1.079 ns (RSZ-0062, 14
+endpoints, all on gate enables), and the hold repair and the second global
+route followed. ``grt_repair.rpt`` of that run:
+
+===========================  ================  ================
+Figure                       Before repair     After repair
+===========================  ================  ================
+Setup at ss / ff (ns)        -4.245 / +2.079   -1.079 / +3.054
+Hold at ss / ff (ns)         -0.644 / -0.584   +0.256 / -0.056
+Total negative setup (ns)    -158.1            -9.4
+Slew / capacitance pins      5,247 / 51        88 / 1
+Hold buffers (% of cells)    0.008             0.356
+===========================  ================  ================
+
+The second global route, of the repaired database, overflows by 1,197
+(met2 312, met3 756, met4 91) and its antenna check finds 780 nets. The
+release run of this flow from a clean checkout (``runs/release_1_0.rst``)
+gave the same figures at every step up to here, so the flow repeats
+exactly at 12 threads.
 
 6. Open
 -------

@@ -1,0 +1,111 @@
+===========================================================
+Clock nets, antenna passes and gate enables at global route
+===========================================================
+
+1. Clock nets at global route
+-----------------------------
+
+Every global route of ``grt-own`` so far reported ``[INFO GRT-0019] Found 0
+clock nets``, on ``r3`` and ``r4`` alike. The step read the database
+without the constraints, so the router could not tell the tree from the
+signals. The clock layer range (``MIN_CLK_ROUTING_LAYER`` met2) never took
+effect, and the trunk was routed as signal nets, which fits the 3.6 mm
+detour of ``clk_core_trunk_16`` on ``r3`` (1,222.8 um between its pins,
+3,605.5 um of wire after the detailed route, and a guide that already
+spanned 1,007 x 1,152 um).
+
+``flow/global_route.tcl`` now reads the Liberty views and the SDC before
+every pass. On the repaired database of ``r4``, routed in a probe at 3
+threads with the flow's settings:
+
+======================  ==============  ==============
+Figure                  No constraints  Constraints
+======================  ==============  ==============
+Clock nets found        0               2,805
+Overflow                1,197           1,090
+Antenna nets / pins     780 / 1,096     773 / 1,053
+======================  ==============  ==============
+
+The probe without constraints gave the same overflow and antenna count as
+the route pass of ``r4`` at 12 threads, so the figures repeat across thread
+counts on one database.
+
+2. Antenna passes
+-----------------
+
+The global router's check predicts the routed count closely: on ``r3`` it
+found 760 nets (1,109 pins) on the guides and the sign-off check 712 nets
+(1,103 pins) on the detailed route, 938 of the 1,137 violations on met3,
+all on side area against the ratio of 400.
+
+Two passes that need no incremental global route were tried.
+
+* Diodes (``GRT_DIODES``, ``flow/antenna_diodes.tcl``). A pass of its own
+  routes the repaired database, reads the violating pins from
+  ``check_antennas``, places a ``sky130_fd_sc_hd__diode_2`` at each, and
+  legalizes the diodes alone. The last pass then routes the database with
+  its diodes from the start. Run ``r4d`` (``r4``'s tree without repair, 2
+  threads) placed 1,157 diodes, 11 of them more than 20 um from their pin
+  (at most 430 um). The antenna check fell from 822 to 402 nets, and the
+  overflow rose from 775 to 1,572, with most of the new overflow in bins of
+  zero capacity over the bit buffer and ``u_ddm2``. No diode lies within
+  10 um of a macro. One run cannot tell whether the rise comes from the
+  diodes' pins or from the router's response to any change of the netlist.
+* Jumpers (``GRT_JUMPERS``). ``repair_antennas -jumper_only`` on the last
+  pass lifts the wire next to a violating pin to the layer above on the
+  global route itself. On ``r4``'s repaired database it placed 260 jumpers
+  on 229 nets in 124 s, and the violations fell from 780 to 587.
+
+The global router CUGR (``global_route -use_cugr``) ran in 18 s on the same
+database but left 65,492 nets with overflow, so it was not pursued.
+
+Neither pass has been judged after a detailed route, which alone decides
+the antenna check.
+
+3. Run r5: new enables, clock nets, diodes and jumpers
+------------------------------------------------------
+
+Run ``r5`` is the first RTL step of the clock-gate enable change (design
+review section 4: strobe copies and ``dump_valid`` in the enable) on a
+placement of its own at 3 threads. Its first global route ran before the
+constraints were read at global route, its diodes and last passes after.
+The repair pass of ``grt_repair.rpt``:
+
+===========================  ================  ================
+Figure                       Before repair     After repair
+===========================  ================  ================
+Setup at ss / ff (ns)        -2.668 / +2.590   -0.535 / +2.607
+Hold at ss / ff (ns)         -0.630 / -0.583   +0.237 / +0.020
+Total negative setup (ns)    -418.9            -2.8
+Failing setup endpoints      856               15
+Slew / capacitance pins      5,130 / 50        133 / 2
+Hold buffers (% of cells)    0.013             0.277
+===========================  ================  ================
+
+Against ``r4`` (-1.079 ns and -9.4 ns after repair, 14 endpoints) the worst
+setup after repair is 0.54 ns better. The setup repair took 2,222 s, and the
+worst endpoint is still a channel gate's enable (``g_chan[1]``), now from
+the time base's ``frame_cycle`` and ``nxt_zero`` (0.008 and 0.033 ns at
+the placement estimate), which the second RTL step moves into the
+channels.
+
+The antenna passes on ``r5``:
+
+==========================  ========  ===================
+Pass                        Overflow  Antenna nets / pins
+==========================  ========  ===================
+Repair, first route         2,077     --
+Diodes (1,076 placed)       2,131     744 / 1,076
+Last route, before jumpers  2,063     375 violations
+Last route, 111 jumpers     2,063     283 / 402
+==========================  ========  ===================
+
+Here the diodes left the overflow where it was (2,131 before, 2,063
+after), unlike ``r4d``, and the two passes together cut the violating nets
+from 744 to 283. The overflow of ``r5``'s placement is about twice that of
+``r1``'s (953 on the first route of ``r4``), from a new synthesis and
+placement of nearly the same netlist, so the floorplan sits close to its
+routing limit. The floorplan and the RTL's wiring are still open (README
+section 2). The last pass stopped after its antenna check
+because its script was edited while it ran, so ``r5`` has no
+``5_1_grt.odb``; its figures above are from the log.
