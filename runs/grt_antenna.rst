@@ -109,3 +109,38 @@ routing limit. The floorplan and the RTL's wiring are still open (README
 section 2). The last pass stopped after its antenna check
 because its script was edited while it ran, so ``r5`` has no
 ``5_1_grt.odb``; its figures above are from the log.
+
+4. Run r6: channel frame registers
+----------------------------------
+
+Run ``r6`` carries both RTL steps of the enable change (design review
+section 4.1: each channel also keeps its own frame cycle, ``nxt_zero`` and
+``nxt_ms_first``) on a placement of its own at 3 threads, with the
+constraints read at every global-route pass. Its first tree stopped the
+global route on GRT-0029 (``load_slew7545``, a ``sky130_fd_sc_hd__probe_p_8``
+placed by the trunk's ``repair_design`` before the stock step sets its
+excluded cells), so the tree was built again with the exclusions set in
+``flow/pre_cts.tcl``.
+
+On the placement estimate at ss of the tree database, the worst gate
+enable has 0.335 ns of slack (``r4``: 0.036 ns, ``r5``: 0.008 ns), and the
+worst paths of 182 of the 259 enable pins now start at registers of the
+channels themselves (the worst at ``g_chan[0]``'s own ``frame_cycle[0]``).
+The repair pass:
+
+===========================  ================  ================
+Figure                       Before repair     After repair
+===========================  ================  ================
+Setup at ss / ff (ns)        -2.678 / +2.368   -0.899 / +3.067
+Hold at ss / ff (ns)         -0.403 / -0.451   +0.198 / +0.021
+Total negative setup (ns)    -97.1             -3.1
+Failing setup endpoints      145               6
+Slew / capacitance pins      5,218 / 48        60 / 7
+===========================  ================  ================
+
+The first global route overflowed by 2,120. Before repair the failing
+setup endpoints fell from 856 (``r5``) to 145, and the setup repair took
+306 s against 2,222 s. Its worst endpoint is still a cloned gate's enable
+(``clk_core_gate_clone_175/GATE``, -0.899 ns on the global-route
+estimate), now limited by the wire from the channel to its clones, and by
+the gate's clock arriving at the trunk ahead of its registers' clocks.
