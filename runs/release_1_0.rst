@@ -1,0 +1,61 @@
+===========
+Release 1.0
+===========
+
+1. Build
+--------
+
+Release 1.0 is commit c9e2fdd. ``make signoff FLOW_VARIANT=rel NUM_CORES=12
+JOBS=4 SIGNOFF_RECORD=1`` ran from a clean checkout of that commit with an
+empty ``build/``, so every stage from synthesis to the GDS, the sign-off
+run, the own checks and the hand-off views were made by the committed
+scripts alone. The flow is that of run ``r4`` (routability-driven
+placement, the regions trunk of ``runs/clock_trunk.rst`` section 4, the
+clock ECO on the tree, repair at global route). Up to the global route the
+release repeated ``r4`` figure for figure.
+
+The table gives the stages with their wall-clock times.
+
+=========================  ==========  ============================================
+Stage                      Time        Result
+=========================  ==========  ============================================
+Synthesis                  1.5 min     87,001 cells
+Floorplan, tap cells, PDN  1.4 min
+Placement                  12.0 min    routability-driven, resized, legalized
+Tree and clock ECO         10 min      regions trunk, cloned gates, SRAM chains
+Global route, repair pass  67 min      overflow 953 on the first route
+Global route, last pass    13 min      overflow 1,197, antenna check 780 nets
+Detailed route             over 3 h    115 violations after 20 iterations
+=========================  ==========  ============================================
+
+The repair pass at global route gave these figures, estimated from its
+wires (``grt_repair.rpt``, the same as ``r4``'s in ``runs/route_r3.rst``
+section 5):
+
+===========================  ================  ================
+Figure                       Before repair     After repair
+===========================  ================  ================
+Setup at ss / ff (ns)        -4.245 / +2.079   -1.079 / +3.054
+Hold at ss / ff (ns)         -0.644 / -0.584   +0.256 / -0.056
+Total negative setup (ns)    -158.1            -9.4
+Slew / capacitance pins      5,247 / 51        88 / 1
+===========================  ================  ================
+
+2. Detailed route
+-----------------
+
+The detailed route started from the overflow of 1,197, more than the 515
+that ``r3`` converged from. Its violations by iteration (the router's
+``DRT-0199`` counts):
+
+==========  ==================================================
+Iterations  Violations
+==========  ==================================================
+0 to 5      132,001, 92,206, 87,811, 30,081, 14,113, 8,440
+6 to 11     4,978, 3,243, 2,513, 1,858, 1,044, 518
+12 to 19    331, 228, 205, 205, 152, 310, 157, 115
+==========  ==================================================
+
+``r3`` reached 84 violations at iteration 14 and 0 at iteration 21. At the
+time of this record the route had not ended, so the release's sign-off
+result is not part of it yet.
