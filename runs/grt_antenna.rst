@@ -144,3 +144,17 @@ setup endpoints fell from 856 (``r5``) to 145, and the setup repair took
 (``clk_core_gate_clone_175/GATE``, -0.899 ns on the global-route
 estimate), now limited by the wire from the channel to its clones, and by
 the gate's clock arriving at the trunk ahead of its registers' clocks.
+
+The antenna passes on ``r6``, with the constraints read in every pass:
+
+==========================  ========  ===================
+Pass                        Overflow  Antenna nets / pins
+==========================  ========  ===================
+Repair, first route         2,120     --
+Diodes (1,098 placed)       2,308     779 / 1,098
+Last route, before jumpers  2,266     439 violations
+Last route, 109 jumpers     2,266     348 / 483
+==========================  ========  ===================
+
+``r6`` has its ``5_1_grt.odb`` and route guides, ready for a detailed
+route, which has not been started.

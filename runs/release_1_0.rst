@@ -25,7 +25,8 @@ Placement                  12.0 min    routability-driven, resized, legalized
 Tree and clock ECO         10 min      regions trunk, cloned gates, SRAM chains
 Global route, repair pass  67 min      overflow 953 on the first route
 Global route, last pass    13 min      overflow 1,197, antenna check 780 nets
-Detailed route             over 3 h    115 violations after 20 iterations
+Detailed route             3 h 23 min  0 violations after 38 iterations
+Fill, GDS                  4 min       fill, merge with the macros' GDS
 =========================  ==========  ============================================
 
 The repair pass at global route gave these figures, estimated from its
@@ -56,6 +57,15 @@ Iterations  Violations
 12 to 19    331, 228, 205, 205, 152, 310, 157, 115
 ==========  ==================================================
 
-``r3`` reached 84 violations at iteration 14 and 0 at iteration 21. At the
-time of this record the route had not ended, so the release's sign-off
-result is not part of it yet.
+The last iterations gave 58, 36, 28, 28, 28, 28, 28, 8, 8, 6, 6, 6, 3, 3,
+3, 2, 2 and 0 (iterations 20 to 37). ``r3`` reached 0 at iteration 21 from
+an overflow of 515, so the route converged, but in almost twice the
+iterations (3 h 23 min at 12 threads, 513% CPU on a machine shared with
+other runs).
+
+No trunk net took a detour like ``r3``'s: the longest wire against its
+pins' half-perimeter is 2.24 times it (``clk_core_trunk_36``, 1,001.5 um
+half-perimeter, 2,243.4 um of wire), against 2.95 times on ``r3``. The
+trunk nets were still routed as signals, since this flow predates the
+global route's reading of the constraints (``runs/grt_antenna.rst``
+section 1).
