@@ -55,6 +55,8 @@ r4         frozen    global rt.  -4.245 ns  -158.1    -0.64/-0.58  953       -- 
 r4         frozen    global rt.  -1.079 ns  -9.4      +0.26/-0.06  1,197     --     --          route_r3.rst
 r4d        frozen    global rt.  --         --        --           1,572     --     --          grt_antenna.rst
 r5         62ac509   global rt.  -0.535 ns  -2.8      +0.24/+0.02  2,063     --     --          grt_antenna.rst
+rel        frozen    routed      -4.279 ns  -480.9    -0.24/-0.20  1,197     0      0.946 mm2   release_1_0.rst
+r6         a9b9fc3   global rt.  -0.899 ns  -3.1      +0.20/+0.02  2,266     --     --          grt_antenna.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
 WNS of the global-route rows is the placed figure of the same run; for p1
@@ -68,7 +70,7 @@ adjustment of 0.2 on every layer, on the placement or, where the stage is
 global route, after the tree; their WNS and hold are the figures of the
 post-tree repair at ss with estimated wires. The DRC figure of ``r2s`` is
 the detailed router's count at the end of its route (22 iterations). The
-row of the routed ``r3`` gives the figures of its sign-off run, where hold
+rows of the routed ``r3`` and ``rel`` give the figures of their sign-off runs, where hold
 is at ss and ff and the TNS is the sum over the failing endpoints. The
 ``tree`` rows give the post-tree repair at ss with wires estimated from
 placement, and the first ``r4`` row the figures before repair on its first

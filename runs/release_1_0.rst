@@ -69,3 +69,38 @@ half-perimeter, 2,243.4 um of wire), against 2.95 times on ``r3``. The
 trunk nets were still routed as signals, since this flow predates the
 global route's reading of the constraints (``runs/grt_antenna.rst``
 section 1).
+
+3. Sign-off
+-----------
+
+The sign-off run gave ``SIGNOFF FAIL conga_ddm (not signed off): 25
+passed; failed: antenna, slack, clocks, electrical``, and ``make signoff``
+ended in 5 h 52 min from the empty checkout. ``runs/signoff.csv`` is
+written from this run. The failing items, with ``r3`` for comparison:
+
+================================  =====================  =====================
+Figure                            ``r3``                 Release (``rel``)
+================================  =====================  =====================
+Setup at ss, ``func``             -4.376 ns, 450 endp.   -4.279 ns, 667 endp.
+Hold at ss / tt / ff              -1.138 / -0.756 /      -0.245 / -0.287 /
+                                  -0.465 ns              -0.201 ns
+Port-register skew at ss          1.344 ns               1.093 ns
+Clock-pin slew at tt              334.85 ps, 58 pins     pass
+Slew / capacitance pins at ss     10,822 / 54            6,046 / 22
+Antenna nets                      712                    733
+================================  =====================  =====================
+
+The worst setup path runs from ``u_time_base.cur_slot[1]`` to
+``clk_core_gate_clone_151/GATE``, the loop unit's hand-over decode into a
+cloned gate's enable, which the RTL change after the release removes
+(``runs/grt_antenna.rst`` sections 3 and 4). The worst slews are on the
+channels' ``held_q`` inputs, up to 6.0 ns at ss on the routed wires, where
+the repair at global route had estimated 88 slew pins. The capacitance
+misses are SRAM output pins of ``u_coh0``.
+
+The own checks: floorplan, scan shift (10 chains, 3,352 cycles), four-state
+reset, hold area (0.356%), the views and their read-back, and every fault
+case pass. The clock check fails on skew (1.321 ns at ss, 0.681 ns at ff),
+insertion (4.308 ns largest at ss) and offsets (7 of 18), and the macro
+route check on the overflow of 1,197. Power is 167.2 mW at ss, 82.3 mW of
+it in the macros, and the static drop 1.10 mV (0.07%).
