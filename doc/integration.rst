@@ -16,13 +16,17 @@ Signals are routed on met1 to met4. Met5 carries only the two supply nets,
 whose straps are the supply pins.
 
 The block is not signed off. The views are built from the routed database
-of run ``r3``, whose detailed route converged but which had no repair after
-the tree, so its clock, timing and electrical figures miss the
-specification's targets (Detailed route and sign-off of run r3, section 3).
-Every figure below names the run that made it. Figures marked as from run
-r3 will change with the sign-off run, and the views must then be built
-again from that run (section 10). Figures
-given by the specification or the interface specification are fixed.
+of the release run (rel, release 1.0), which was made from a clean checkout
+of commit c9e2fdd (Release 1.0, section 1). Its ``make signoff`` gave
+SIGNOFF FAIL: the slack, clocks, electrical and antenna checks fail, and so
+do the block's own clock and global-route checks. Every figure below names
+the run that made it. Figures given by the specification or the interface
+specification are fixed.
+
+The RTL after release 1.0 forms the channel clock-gate enables from
+registers inside each channel. That change has not been through a routed
+run, so no figure in this document covers it, and the views must be built
+again from the first routed run that includes it (section 10).
 
 2. Outline and pins
 ===================
@@ -34,7 +38,7 @@ Item                       Value
 =========================  ====================================================
 Outline                    2,455.94 x 1,637.44 um, origin at the lower left
                            corner (outline at RTL freeze)
-Core                       2,435.70 x 1,615.68 um (run r3)
+Core                       2,435.70 x 1,615.68 um (run rel)
 Signal pins                107, each on the block edge, met3 on the west and
                            east edges (0.80 x 0.30 um), met2 on the north and
                            south edges (0.14 x 0.485 um)
@@ -45,7 +49,7 @@ Orientation                R0. The views have not been checked in any
 
 The pins are grouped by edge as shown below. Positions are the pin centres
 along the edge (y on the west and east edges, x on the north and south
-edges) and are from run r3.
+edges) and are from run rel.
 
 =====  ===============================================  ======  ==================
 Edge   Pins                                             Layer   Span (um)
@@ -81,7 +85,7 @@ met1-4    Obstruction over the whole outline                          None, pins
                                                                       at the edge
 met5      ``VDD`` and ``VSS`` pins, horizontal straps 1.6 um wide     Supply only
           across the full width, alternating at a 13.6 um pitch
-          (59 each in run r3), with an obstruction in every gap
+          (59 each in run rel), with an obstruction in every gap
           between them
 ========  ==========================================================  ==============
 
@@ -95,25 +99,27 @@ route over the block. The supply nets have no pins on other layers.
 The three clocks are asynchronous to each other and enter at the edges
 named in section 2. Their periods and the insertion delay from the clock
 pin to the registers are shown below. The insertion delays are from the
-skew schedule table of run r3 (unscheduled registers, minimum, mean and
+skew schedule table of run rel (unscheduled registers, minimum, mean and
 maximum) and include the specification's ``sky130_fd_sc_hd__buf_4`` driver
 at the clock pin.
 
 ============  ==========  ==========  =======================  =======================
 Clock         ``func``    ``shift``   Insertion at ss (ns)     Insertion at ff (ns)
 ============  ==========  ==========  =======================  =======================
-``clk_core``  12.219 ns   40 ns       3.180, 3.553, 4.799      1.255, 1.412, 2.126
-``clk_pl``    20 ns       40 ns       1.723, 1.849, 1.988      0.659, 0.736, 0.821
-``clk_ring``  100 ns      40 ns       1.412, 1.423, 1.447      0.553, 0.561, 0.578
+``clk_core``  12.219 ns   40 ns       2.987, 3.358, 4.308      1.168, 1.335, 1.849
+``clk_pl``    20 ns       40 ns       1.411, 1.509, 1.640      0.527, 0.592, 0.685
+``clk_ring``  100 ns      40 ns       1.290, 1.350, 1.412      0.511, 0.542, 0.571
 ============  ==========  ==========  =======================  =======================
 
-The ``clk_core`` figures miss the specification's 3.5 ns insertion delay and
-0.6 ns skew (run r3, 1.619 ns of skew at ss). The timing views carry the
-same trees as minimum and maximum clock-tree paths without a driver at the
-pin (``clk_core`` 2.82 to 5.11 ns at ss, 1.04 to 1.98 ns at ff, run r3).
-The SRAM clock pins are scheduled early, and the skew schedule table
-(``skew_schedule.rst``) gives each scheduled offset with its achieved
-latency at ss and ff.
+The ``clk_core`` figures miss the specification's 3.5 ns insertion delay
+at ss and its 0.6 ns skew at both corners (run rel, 1.321 ns of skew at ss
+and 0.681 ns at ff). The timing views carry the same trees as minimum and
+maximum clock-tree paths without a driver at the pin (``clk_core`` 2.49 to
+4.67 ns at ss, 0.94 to 1.70 ns at ff, run rel). The SRAM clock pins are
+scheduled early, and the skew schedule table (``skew_schedule.rst``) gives
+each scheduled offset with its achieved latency at ss and ff. In run rel,
+3 of the 9 scheduled sinks are within 0.15 ns of their plan at ss and 4 at
+ff.
 
 5. Port budgets and timing views
 ================================
@@ -160,29 +166,29 @@ input and one output path with the block's own timing at that corner
 and ``scan_in[0]`` and ``scan_out[0]`` in ``shift``, all on ``clk_core``. The
 table below gives each path's setup time at the pin or clock-to-output time
 from the clock edge at the pin, on the layout with the derates, on the
-layout without them, and through the view (run r3).
+layout without them, and through the view (run rel).
 
 ======  =======  ==================  ============  =============  ========  ========
 Corner  Mode     Path                Derated (ns)  Layout (ns)    View      Apart
 ======  =======  ==================  ============  =============  ========  ========
-ss      func     ``fe_valid`` setup  -1.098        -1.360         -1.360    0.000
-ss      func     ``fe_zen_gain[0]``  4.838         4.607          4.641     +0.033
-ss      shift    ``scan_in[0]``      -2.058        -2.229         -2.229    0.000
-ss      shift    ``scan_out[0]``     6.878         6.550          6.594     +0.043
-tt      func     ``fe_valid`` setup  -0.785        -0.924         -0.924    0.000
-tt      func     ``fe_zen_gain[0]``  2.621         2.496          2.527     +0.031
-tt      shift    ``scan_in[0]``      -1.218        -1.313         -1.313    0.000
-tt      shift    ``scan_out[0]``     3.576         3.406          3.430     +0.024
-ff      func     ``fe_valid`` setup  -0.553        -0.644         -0.644    0.000
-ff      func     ``fe_zen_gain[0]``  1.728         1.646          1.669     +0.023
-ff      shift    ``scan_in[0]``      -0.851        -0.914         -0.914    0.000
-ff      shift    ``scan_out[0]``     2.310         2.200          2.218     +0.018
+ss      func     ``fe_valid`` setup  -0.674        -0.914         -0.914    0.000
+ss      func     ``fe_zen_gain[0]``  4.706         4.482          4.517     +0.035
+ss      shift    ``scan_in[0]``      -1.902        -2.064         -2.065    0.000
+ss      shift    ``scan_out[0]``     6.569         6.256          6.296     +0.040
+tt      func     ``fe_valid`` setup  -0.570        -0.698         -0.698    0.000
+tt      func     ``fe_zen_gain[0]``  2.547         2.425          2.454     +0.029
+tt      shift    ``scan_in[0]``      -1.139        -1.229         -1.229    0.000
+tt      shift    ``scan_out[0]``     3.428         3.265          3.285     +0.020
+ff      func     ``fe_valid`` setup  -0.423        -0.508         -0.508    0.000
+ff      func     ``fe_zen_gain[0]``  1.683         1.602          1.624     +0.022
+ff      shift    ``scan_in[0]``      -0.796        -0.857         -0.856    0.000
+ff      shift    ``scan_out[0]``     2.223         2.117          2.132     +0.015
 ======  =======  ==================  ============  =============  ========  ========
 
 The setup times are negative because the clock reaches the port registers
-about 3.7 ns after the pin at ss. The views read outputs up to 43 ps slow,
+about 3.45 ns after the pin at ss. The views read outputs up to 40 ps slow,
 because they take the wire from the output buffer to the pin as a lumped
-load. The difference between the first two columns (0.26 ns on
+load. The difference between the first two columns (0.24 ns on
 ``fe_valid`` at ss) is what the top's own derate must cover.
 
 6. Resets
@@ -219,7 +225,7 @@ synchronizers pass the reset pins straight through.
 Full scan uses one chain set per clock domain, stitched by placement, so no
 chain crosses a domain. Shifting runs at 25 MHz on all three clocks with
 ``scan_en`` and ``test_mode`` held at 1. The chains are listed below (run
-r3).
+rel).
 
 =======  ============  ===============  ======
 Chain    Clock         Ports            Flops
@@ -233,7 +239,7 @@ Chain    Clock         Ports            Flops
 Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` without inversion, and
 all 13,399 flops lie on a chain. A full load of the longest chain takes
 1,644 shift cycles, 65.8 us at 25 MHz. The scan shift simulation passed on
-the hand-off netlist of run r3 (3,352 shift cycles). Capture and ATPG
+the hand-off netlist of run rel (3,352 shift cycles). Capture and ATPG
 patterns are not part of the hand-off.
 
 8. Supplies
@@ -248,10 +254,11 @@ Item                                            Value
 ==============================================  =============================================
 Macro power assumed                             8 mW for each of the 8 macros, 64 mW
 Logic power, plan                               about 35 mW
-Block power, sign-off run of run r3             165.5 mW at ss, 82 mW of it in the macros
+Block power, sign-off run of run rel            167.2 mW at ss, 82 mW of it in the macros
 Static drop limit                               3% per rail, block and top together
-Static drop, sign-off run of run r3             0.07% on ``VDD`` (1.10 mV), 0.06% on ``VSS``
-Share left to the chip top (run r3)             2.93% per rail
+Static drop, sign-off run of run rel            0.07% on ``VDD`` (1.10 mV), 0.06% on ``VSS``
+                                                (1.03 mV)
+Share left to the chip top (run rel)            2.93% per rail
 ==============================================  =============================================
 
 The drops add across the levels, so the top's share is the 3% limit less
@@ -301,10 +308,10 @@ from the netlist of the same run. ``make views-check`` reads every view back
 and prints one result line each; it fails on any failure.
 ``make views-check-fault`` runs each check on a damaged input and fails
 unless the check fails. The read-back checks are listed below with their
-result on run r3, where every damaged input failed as well.
+result on run rel, where every damaged input failed as well.
 
 =================================  ==============================================  ========
-Check                              Read back                                       Run r3
+Check                              Read back                                       Run rel
 =================================  ==============================================  ========
 Layout, KLayout                    Outline, signal pins, supply pins and           pass
                                    obstructions of the LEF against the GDS
@@ -320,5 +327,5 @@ Skew table                         Measured on the database of the views        
 Scan shift, Icarus                 Shift through all ten chains of the netlist     pass
 =================================  ==============================================  ========
 
-The GDS of run r3 holds 264,158 fill shapes, every one on the kit's fill
+The GDS of run rel holds 255,296 fill shapes, every one on the kit's fill
 layers 36/28, 41/28, 34/28, 51/28 and 59/28.
