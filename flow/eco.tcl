@@ -26,13 +26,23 @@ proc file_stamp {path} {
     return "[file size $path] [file mtime $path]"
 }
 
+# With ECO_REPORT_ONLY=1 (make routed-figures) the stage only extracts the
+# routed database, writes its figures to routed_figures.rpt and stops; it
+# keeps no copy and writes no database.
+set report_only [expr {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY) eq "1"}]
+
 set fresh_route 1
-if {[file exists $original] && [file exists $stamp]} {
+if {$report_only} {
+    set original $routed
+    set fresh_route 0
+} elseif {[file exists $original] && [file exists $stamp]} {
     set file [open $stamp]
     set fresh_route [expr {[string trim [read $file]] ne [file_stamp $routed]}]
     close $file
 }
-if {$fresh_route} {
+if {$report_only} {
+    puts "eco: figures of [file tail $routed] only"
+} elseif {$fresh_route} {
     file copy -force $routed $original
     puts "eco: 5_route.odb kept as [file tail $original]"
 } else {
@@ -104,6 +114,18 @@ extract_corners
 set before [figures]
 dict set before antennas [check_antennas -report_file $reports/eco_antennas_before.log]
 log_figures "eco: routed" $before
+
+if {$report_only} {
+    set report [open $reports/routed_figures.rpt.part w]
+    puts $report "Figures of [file tail $routed] (OpenRCX, kit rules max at slow and min at fast)"
+    puts $report ""
+    foreach key [lsort [dict keys $before]] {
+        puts $report [format "%-20s %s" $key [dict get $before $key]]
+    }
+    close $report
+    file rename -force $reports/routed_figures.rpt.part $reports/routed_figures.rpt
+    exit 0
+}
 
 # ============================================================================
 # Repair

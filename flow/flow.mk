@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     SRAM_VIEW_DIR=$(SRAM_VIEW_DIR) \
     RTL_FILES="$(addprefix $(PROJECT_ROOT)/,$(rtl_files))"
 
-.PHONY: sram-views synth floorplan gpl place place-repair cts final grt-own cts-clock-own route-own clock-eco-own eco-own final-own gds-own flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow
+.PHONY: sram-views synth floorplan gpl place place-repair cts final grt-own grt-probe routed-figures cts-clock-own route-own clock-eco-own eco-own final-own gds-own flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow
 
 # ---------------------------------------------------------------- SRAM views
 $(SRAM_VIEW_DIR)/.done: $(FLOW_DIR)/sram_views.tcl
@@ -72,10 +72,14 @@ final: cts
 
 GRT_ANTENNA_REPAIR ?= 0
 
-# Clock nets on met2 to met4 and 50 congestion rounds took run c1's tree
-# from 1,636 to 770 overflow at 0.2 (met4 alone 466 to 100), against 1,523
-# with 50 rounds and clocks kept on met3 and met4 (runs g1, g2)
-GRT_CONGESTION_ITERATIONS ?= 50
+# Clock nets on met2 to met4 took run c1's tree from 1,636 to 770 overflow
+# at 0.2 with 50 rounds (met4 alone 466 to 100), against 1,523 with clocks
+# kept on met3 and met4 (runs g1, g2). Ten congestion rounds: on r6's last
+# pass, rounds 10 to 50 took the overflow only from 2,287 to 2,266 but sent
+# nets round the congestion (wire 7.09 -> 7.42 m, longest guide 3.7 -> 8.8
+# mm) and took the estimated setup from -0.123 to -1.192 ns and hold from
+# +0.171 to -0.619 ns at ss (runs/route_detours.rst)
+GRT_CONGESTION_ITERATIONS ?= 10
 GRT_MIN_CLK_LAYER         ?= met2
 
 # Global route of the tree database by flow/global_route.tcl. With
@@ -107,6 +111,26 @@ ifeq ($(GRT_DIODES),1)
 endif
 	$(GRT_RUN) RUN_LOG_NAME_STEM=5_1_grt GRT_PASS=route GRT_INPUT=$(GRT_ROUTED)
 	test -f $(FLOW_RESULTS)/5_1_grt.odb
+
+# Global route of a database of this run with other router settings, written
+# only to PROBE_OUT (scripts/global_route_probe.tcl); the run's own results
+# stay as they are. Example, the last pass's input with 10 rounds:
+#   make -f flow/flow.mk grt-probe FLOW_VARIANT=r6 NUM_CORES=1 \
+#       PROBE_INPUT=4_cts_diodes.odb PROBE_ITERATIONS=10 PROBE_OUT=/tmp/p10
+PROBE_INPUT      ?= 4_cts_diodes.odb
+PROBE_ITERATIONS ?= $(GRT_CONGESTION_ITERATIONS)
+PROBE_CRITICAL   ?= 0
+PROBE_PIN_ACCESS ?= $(if $(filter 5_1_grt.odb,$(PROBE_INPUT)),0,1)
+PROBE_OUT        ?= $(FLOW_REPORTS)/probe
+
+grt-probe:
+	mkdir -p $(FLOW_LOGS) $(PROBE_OUT)
+	rm -f $(PROBE_OUT)/route.guide $(PROBE_OUT)/figures.rpt
+	PROBE_INPUT=$(PROBE_INPUT) PROBE_OUT=$(PROBE_OUT) PROBE_ITERATIONS=$(PROBE_ITERATIONS) \
+	    PROBE_CRITICAL=$(PROBE_CRITICAL) PROBE_PIN_ACCESS=$(PROBE_PIN_ACCESS) \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/global_route_probe.tcl \
+	    RUN_LOG_NAME_STEM=5_1_grt_probe_$(notdir $(PROBE_OUT)) MIN_CLK_ROUTING_LAYER=$(GRT_MIN_CLK_LAYER)
+	test -f $(PROBE_OUT)/figures.rpt
 
 # Clock ECO on the tree (flow/clock_eco.tcl, placement estimate). The
 # detailed router routes a changed database again from its guides, so every
@@ -140,6 +164,15 @@ eco-own:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
 	    ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
 	test -f $(FLOW_REPORTS)/eco.rpt
+
+# Figures of 5_route.odb alone (flow/eco.tcl with ECO_REPORT_ONLY=1): setup,
+# hold, slew and capacitance at both corners on extracted wires, and the
+# antenna count, in routed_figures.rpt; the database is not changed.
+routed-figures:
+	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	rm -f $(FLOW_REPORTS)/routed_figures.rpt
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_routed_figures ECO_REPORT_ONLY=1
+	test -f $(FLOW_REPORTS)/routed_figures.rpt
 
 # Clock ECO on the detailed route, with the extraction rules that make
 # check-clocks uses

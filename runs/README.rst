@@ -57,6 +57,9 @@ r4d        frozen    global rt.  --         --        --           1,572     -- 
 r5         62ac509   global rt.  -0.535 ns  -2.8      +0.24/+0.02  2,063     --     --          grt_antenna.rst
 rel        frozen    routed      -4.279 ns  -480.9    -0.24/-0.20  1,197     0      0.946 mm2   release_1_0.rst
 r6         a9b9fc3   global rt.  -0.899 ns  -3.1      +0.20/+0.02  2,266     --     --          grt_antenna.rst
+releco     frozen    routed      -3.061 ns  -75.8     +0.14/+0.02  1,197     --     --          route_detours.rst
+r6 A       a9b9fc3   global rt.  -1.192 ns  -13.5     -0.62/-0.51  2,266     --     --          route_detours.rst
+r6 B2      a9b9fc3   global rt.  -0.123 ns  -0.2      +0.17/-0.01  2,287     --     --          route_detours.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
 WNS of the global-route rows is the placed figure of the same run; for p1
@@ -75,4 +78,8 @@ is at ss and ff and the TNS is the sum over the failing endpoints. The
 ``tree`` rows give the post-tree repair at ss with wires estimated from
 placement, and the first ``r4`` row the figures before repair on its first
 global route. The second ``r4`` row and the ``r5`` row give the figures
-after the repair pass at global route and the overflow of the last pass.
+after the repair pass at global route and the overflow of the last pass. The
+``releco`` row gives the post-route repair's own estimate on the
+release's routed database before its detailed route, which was stopped.
+``r6 A`` and ``r6 B2`` are probes of ``r6``'s last global-route pass with
+50 and 10 congestion rounds, on the router's wires without repair.
