@@ -60,6 +60,7 @@ r6         a9b9fc3   global rt.  -0.899 ns  -3.1      +0.20/+0.02  2,266     -- 
 releco     frozen    routed      -3.061 ns  -75.8     +0.14/+0.02  1,197     --     --          route_detours.rst
 r6 A       a9b9fc3   global rt.  -1.192 ns  -13.5     -0.62/-0.51  2,266     --     --          route_detours.rst
 r6 B2      a9b9fc3   global rt.  -0.123 ns  -0.2      +0.17/-0.01  2,287     --     --          route_detours.rst
+r7         a9b9fc3   global rt.  +0.011 ns  0         +0.19/+0.02  3,141     --     --          route_detours.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
 WNS of the global-route rows is the placed figure of the same run; for p1
@@ -77,7 +78,7 @@ rows of the routed ``r3`` and ``rel`` give the figures of their sign-off runs, w
 is at ss and ff and the TNS is the sum over the failing endpoints. The
 ``tree`` rows give the post-tree repair at ss with wires estimated from
 placement, and the first ``r4`` row the figures before repair on its first
-global route. The second ``r4`` row and the ``r5`` row give the figures
+global route. The second ``r4`` row and the ``r5`` and ``r7`` rows give the figures
 after the repair pass at global route and the overflow of the last pass. The
 ``releco`` row gives the post-route repair's own estimate on the
 release's routed database before its detailed route, which was stopped.

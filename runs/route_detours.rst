@@ -145,12 +145,46 @@ Two other settings were probed and are not taken:
   (probe ``E``), to move vertical demand from met2 to met4, raised the
   overflow to 5,473 and gave -0.705 ns.
 
-5. Open
+The detailed route of ``r6`` (the guides of 50 rounds, overflow 2,266, 12
+threads) was stopped after 14 iterations and 2 h 48 min, to free the
+machine for ``r7``. Its violations after each iteration against the
+release's (overflow 1,197)::
+
+    r6   137,713  96,020  91,344  32,399  13,119  6,615  4,219  2,982  2,226  1,806  1,209  907  784  702
+    rel  132,001  92,206  87,811  30,081  14,113  8,440  4,978  3,243  2,513  1,858  1,044  518  331  228
+
+6. Run r7: the flow with 10 rounds
+----------------------------------
+
+Run ``r7`` takes ``r6``'s tree database (same RTL, placement and tree)
+through the flow's three global-route passes with 10 rounds
+(``make grt-own``, 2 threads). Against ``r6`` (50 rounds):
+
+=====================================  ==================  ==================
+Figure                                 r6 (50 rounds)      r7 (10 rounds)
+=====================================  ==================  ==================
+Repair pass: overflow                  2,120               2,762
+Repair pass: setup ss before / after   -2.678 / -0.899     -1.560 / +0.011
+Repair pass: hold ss / ff after        +0.198 / +0.021     +0.192 / +0.021
+Repair pass: slew / cap pins after     60 / 7              67 / 8
+Cells after repair                     96,133              95,743
+Diode pass: overflow, antenna nets     2,308, 779          2,710, 777
+Last pass: overflow                    2,266               3,141
+Last pass: antenna nets (jumpers)      348                 303
+Last pass: wire (GRT-0018)             7.42 m              6.83 m
+Guides: detoured nets / excess         1,973 / 1,814 mm    1,524 / 1,248 mm
+Largest excess                         8,767 um for        4,409 um for
+                                       1,121 um            1,112 um
+=====================================  ==================  ==================
+
+The repair pass now ends with setup met on its estimate, and the last pass
+has less wire and fewer detours, but its overflow rose by 875 (met2 1,614).
+
+7. Open
 -------
 
-* The rounds change is judged on the global route only. Run ``r7`` takes
-  ``r6``'s tree through the flow's three global-route passes with 10 rounds;
-  its detailed route has not been run.
+* The rounds change is judged on the global route only; the detailed
+  route of ``r7`` had not ended when this record was written.
 * The detours that are left (1,611 nets, 1.32 m) and the overflow both sit
   in the west zone, where met1 and met2 are full: the floorplan and the
   RTL's wiring are still the levers.
