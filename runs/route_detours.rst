@@ -185,8 +185,17 @@ has less wire and fewer detours, but its overflow rose by 875 (met2 1,614).
 
 * The rounds change is judged on the global route only; the detailed
   route of ``r7`` had not ended when this record was written.
-* The detours that are left (1,611 nets, 1.32 m) and the overflow both sit
-  in the west zone, where met1 and met2 are full: the floorplan and the
-  RTL's wiring are still the levers.
+* The detours that are left (1,524 nets, 1.25 m on ``r7``) and the
+  overflow both sit in the west zone, where met1 and met2 are full: the
+  floorplan and the RTL's wiring are still the levers. Of the overflow in
+  the congestion report of ``r7``'s last pass (2,474 summed over its
+  gcells), 1,310 lies on gcells of no capacity, where nets cross a macro,
+  and 1,211 of that over the bit buffer in the middle of the west zone;
+  most of the rest lies in the band north of it. The bit buffer's port-1 data leave
+  its north face and its port-0 data its south face (its LEF); only its
+  west face (port-0 upper address bits, clk0, csb0, web0 and a supply pin)
+  can face a core edge without turning a data face away from the logic,
+  so a site on the west edge is the candidate that the corner site
+  (``runs/floorplan_trials.rst`` section 6) was not.
 * A post-route repair costs a detailed route in incremental mode whose
   length on this design is unknown (section 3).
