@@ -191,9 +191,9 @@ has less wire and fewer detours, but its overflow rose by 875 (met2 1,614).
   the congestion report of ``r7``'s last pass (2,474 summed over its
   gcells), 1,310 lies on gcells of no capacity, where nets cross a macro,
   and 1,211 of that over the bit buffer in the middle of the west zone;
-  of the rest, 820 lies in the corridors beside it and 282 north of it. The bit buffer's port-1 data leave
-  its north face and its port-0 data its south face (its LEF); only its
-  west face (port-0 upper address bits, clk0, csb0, web0 and a supply pin)
+  of the rest, 820 lies in the corridors beside it and 282 north of it.
+  The bit buffer's port-1 data leave its north face and its port-0 data
+  its south face (the macro's LEF); only its west face (port-0 upper address bits, clk0, csb0, web0 and a supply pin)
   can face a core edge without turning a data face away from the logic,
   so a site on the west edge is the candidate that the corner site
   (``runs/floorplan_trials.rst`` section 6) was not.
