@@ -106,7 +106,12 @@ lappend placements u_segbuf $segment_x $south_y MX
 # facing north to the loop unit, port 1 south to the replica heads) or sits
 # in its north-west corner. In the corner its port-0 data face south into
 # the zone and its port-1 face east, and the pins on its north and west
-# faces leave through routing gaps to the core edges.
+# faces leave through routing gaps to the core edges. On the west edge
+# (trial site "west"), at the height of the middle site, both data faces
+# (port 1 north, port 0 south) and the port-1 address face (east) face the
+# zone, and only the west face (port-0 upper address bits, clk0, csb0 and
+# web0) leaves through the gap to the core edge; the west pins then go
+# below it.
 set bit_site $::env(BITBUF_SITE)
 set bit_edge $::env(BITBUF_EDGE_UM)
 switch -- $bit_site {
@@ -120,13 +125,18 @@ switch -- $bit_site {
         set bit_y [snap_down [expr {$core_y1 - $bit_edge - $bit_height}] $core_y0 $row_height]
         set bit_orient R0
     }
+    west {
+        set bit_x [snap_up [expr {$core_x0 + $bit_edge}] $core_x0 $site_width]
+        set bit_y [snap_down [expr {$core_y0 + ($core_height - $bit_height) / 2.0}] $core_y0 $row_height]
+        set bit_orient R0
+    }
     default {
-        error "floorplan: BITBUF_SITE $bit_site is neither centre nor northwest"
+        error "floorplan: BITBUF_SITE $bit_site is neither centre, northwest nor west"
     }
 }
 lappend placements u_bitbuf $bit_x $bit_y $bit_orient
 
-if {$bit_x - $core_x0 < 2 * $halo || $segment_x - $core_x0 < 2 * $halo} {
+if {($bit_site ne "west" && $bit_x - $core_x0 < 2 * $halo) || $segment_x - $core_x0 < 2 * $halo} {
     error [format "floorplan: the west zone of %.1f um is too narrow for the buffers" $west_zone_width]
 }
 
@@ -167,6 +177,9 @@ foreach bterm [$block getBTerms] {
 set channel_n_y0 [expr {$middle_y + $big_height}]
 set channel_n_y1 $north_y
 set west_region  [format "left:%.0f-%.0f"   [expr {0.3 * $die_height}] [expr {0.7 * $die_height}]]
+if {$bit_site eq "west"} {
+    set west_region [format "left:%.0f-%.0f" [expr {0.05 * $die_height}] [expr {$bit_y - $halo - 20}]]
+}
 set east_region  [format "right:%.0f-%.0f"  [expr {$channel_n_y0 + 5}] [expr {$channel_n_y1 - 5}]]
 set north_x0 [expr {$core_x0 + 20}]
 if {$bit_site eq "northwest"} {
