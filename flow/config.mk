@@ -70,8 +70,9 @@ export WEST_GAP_UM        = 20
 export COLUMN_GAP_UM      = 60
 export MIN_CHANNEL_UM     = 60
 
-# Bit buffer in the middle of the west zone (centre) or in its north-west
-# corner (northwest), with routing gaps to the core edges there
+# Bit buffer in the middle of the west zone (centre), in its north-west
+# corner (northwest) or on its west edge (west, a trial site), with routing
+# gaps to the core edges there
 export BITBUF_SITE    ?= centre
 export BITBUF_EDGE_UM  = 30
 
