@@ -61,6 +61,9 @@ releco     frozen    routed      -3.061 ns  -75.8     +0.14/+0.02  1,197     -- 
 r6 A       a9b9fc3   global rt.  -1.192 ns  -13.5     -0.62/-0.51  2,266     --     --          route_detours.rst
 r6 B2      a9b9fc3   global rt.  -0.123 ns  -0.2      +0.17/-0.01  2,287     --     --          route_detours.rst
 r7         a9b9fc3   global rt.  +0.011 ns  0         +0.19/+0.02  3,141     --     --          route_detours.rst
+r6 place   a9b9fc3   placed      --         --        --           822       --     --          floorplan_trials.rst
+n2         a9b9fc3   placed      --         --        --           stopped   --     --          floorplan_trials.rst
+n3         a9b9fc3   placed      --         --        --           408       --     --          floorplan_trials.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
 WNS of the global-route rows is the placed figure of the same run; for p1
@@ -83,4 +86,7 @@ after the repair pass at global route and the overflow of the last pass. The
 ``releco`` row gives the post-route repair's own estimate on the
 release's routed database before its detailed route, which was stopped.
 ``r6 A`` and ``r6 B2`` are probes of ``r6``'s last global-route pass with
-50 and 10 congestion rounds, on the router's wires without repair.
+50 and 10 congestion rounds, on the router's wires without repair. The
+``placed`` rows ``r6 place``, ``n2`` and ``n3`` give the overflow of a
+global route of the placement with 10 rounds (``make grt-probe``); ``n2``'s
+stopped on ``GRT-0228``.

@@ -197,3 +197,53 @@ correlator-row flops in the south-west corner), and the floorplan review
 (``doc/design_review.rst``, section 3) found that in that site the port-1
 read data face the cell-free north strip, so the replica read slack at ss
 falls from 1.48 to 0.004 ns. The corner site is therefore not adopted.
+
+7. Bit buffer on the west edge
+------------------------------
+
+The overflow of run ``r7``'s last global route lies mostly over the bit
+buffer in the middle of the west zone (1,211 of 1,310 on gcells of no
+capacity) and in the corridors beside it (``runs/route_detours.rst``
+section 7). The macro's LEF puts its port-1 data on the north face and its
+port-0 data on the south face; only its west face (port-0 upper address
+bits, clk0, csb0, web0) can look at a core edge without turning a data
+face away from the logic. The trial site ``west`` (``BITBUF_SITE=west``)
+puts it unrotated on the west edge at the height of the middle site, with
+the edge strip kept free for the west-face pins and the west ports below
+it. Both trials start from ``r6``'s synthesis and are judged by a global
+route of the placement with 10 rounds (``make grt-probe`` on
+``3_place.odb``), against the same probe on ``r6``'s placement (bit buffer
+in the centre), overflow 822.
+
+* ``n2`` (edge strip 30 um): the floorplan check passes on the placement
+  (``make check-floorplan BITBUF_SITE=west``). Global placement's own
+  estimate was a little worse than ``r6``'s (``GPL-0041`` total routing
+  overflow 1,791 against 1,495). The global route stopped in its second
+  round, with 10, 5 and 15 rounds alike::
+
+      [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (7, 92) usage=65535 limit=3000
+
+  The gcell (7, 92) lies just inside the macro's west face, 40 um above
+  its bottom edge, where its west-face pins are; a usage of 65,535 is a
+  counter gone below zero, a fault of the router on this geometry.
+* ``n3`` (edge strip 60 um) routed. Against ``r6``'s placement, same
+  probe (10 rounds, clocks from met2, 0.2 on every layer):
+
+  ====================================  ==============  ==============
+  Figure                                r6 (centre)     n3 (west edge)
+  ====================================  ==============  ==============
+  Overflow (GRT)                        822             408
+  Of it on gcells of no capacity        326             148
+  Wire (GRT-0018)                       6.34 m          6.81 m
+  Pin half-perimeters, all nets         3.67 m          4.05 m
+  Detoured nets / excess                1,518 / 1.60 m  1,392 / 1.45 m
+  Placement inflation (GPL-1014)        +41.3%          +45.8%
+  ====================================  ==============  ==============
+
+  The overflow halves and the overflow over macros falls by more than
+  half, but the placement is 10% longer in half-perimeter and the wire 7%
+  longer. The figures on the placement carry no timing (no tree yet), so
+  the replica read paths from port 1, which decided against the corner
+  site, are not judged. Next: ``n3`` through the tree and the flow's
+  global-route passes against ``r7``, and a review of the site before it
+  becomes the default.
