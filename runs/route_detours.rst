@@ -180,11 +180,26 @@ Largest excess                         8,767 um for        4,409 um for
 The repair pass now ends with setup met on its estimate, and the last pass
 has less wire and fewer detours, but its overflow rose by 875 (met2 1,614).
 
+Its detailed route (12 threads, from 13:31; the machine was shared with
+trials for part of the time) converged more slowly than ``r6``'s and the
+release's in the middle iterations. Violations after each iteration::
+
+    r7   128,599  91,107  87,235  32,936  16,071  9,983  7,493  6,042  5,109  4,556
+    r6   137,713  96,020  91,344  32,399  13,119  6,615  4,219  2,982  2,226  1,806
+    rel  132,001  92,206  87,811  30,081  14,113  8,440  4,978  3,243  2,513  1,858
+
+It had not ended when the session stopped, which ended it, so its routed
+timing is not known.
+
 7. Open
 -------
 
-* The rounds change is judged on the global route only; the detailed
-  route of ``r7`` had not ended when this record was written.
+* The rounds change is judged on the global route only. ``r7``'s
+  detailed route was stopped after 10 iterations (4,556 violations, about
+  twice ``r6``'s at the same point); ``r7``'s ``5_1_grt.odb`` is the
+  database to route next. If its detailed route does not converge, fewer
+  detours must come with less overflow, which points back to the
+  floorplan.
 * The detours that are left (1,524 nets, 1.25 m on ``r7``) and the
   overflow both sit in the west zone, where met1 and met2 are full: the
   floorplan and the RTL's wiring are still the levers. Of the overflow in
