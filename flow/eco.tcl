@@ -56,7 +56,7 @@ if {$report_only} {
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $original
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_RC_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # The committed SDC is read afresh, as sign-off reads it, so the port budgets
@@ -74,33 +74,17 @@ set dbu   [$block getDbUnitsPerMicron]
 # ============================================================================
 #
 # OpenRCX with the kit's rules, maximum for the slow corner and minimum for
-# the fast one, as sign-off extracts. The technology LEF gives the cuts no
-# resistance, so the kit's ohms per cut are set for the extraction and the
-# LEF values put back, to leave the database as it was.
-
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set cut_ohms  {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+# the fast one, as sign-off extracts (extract_kit in route_edit.tcl). The
+# extracted networks are taken out of the database again once written, so
+# that 5_route.odb carries none.
 
 define_process_corner -ext_model_index 0 X
 
-# The extracted networks are taken out of the database again once written,
-# so that 5_route.odb carries none.
 proc extract_corners {} {
-    global rules_dir cut_ohms tech block
-    set saved {}
-    foreach {name ohms} $cut_ohms {
-        set layer [$tech findLayer $name]
-        lappend saved $layer [$layer getResistance]
-        $layer setResistance $ohms
-    }
     foreach {corner rules} {slow max fast min} {
         set spef $::env(OBJECTS_DIR)/eco_$corner.spef
-        log_cmd extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-        log_cmd write_spef $spef
+        extract_kit $rules $spef
         log_cmd read_spef -corner $corner $spef
-    }
-    foreach {layer ohms} $saved {
-        $layer setResistance $ohms
     }
     drop_parasitics
 }

@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     SRAM_VIEW_DIR=$(SRAM_VIEW_DIR) \
     RTL_FILES="$(addprefix $(PROJECT_ROOT)/,$(rtl_files))"
 
-.PHONY: sram-views synth floorplan gpl place place-repair cts final grt-own grt-probe routed-figures cts-clock-own route-own clock-eco-own eco-own final-own gds-own flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow power-sources
+.PHONY: sram-views synth floorplan gpl place place-repair cts final grt-own grt-probe routed-figures cts-clock-own route-own clock-eco-own eco-own final-own gds-own layer-rc flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow power-sources
 
 # ---------------------------------------------------------------- SRAM views
 $(SRAM_VIEW_DIR)/.done: $(FLOW_DIR)/sram_views.tcl
@@ -216,6 +216,21 @@ gds-own:
 power-sources:
 	SOURCES_DB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES_OUT=$(PROJECT_ROOT)/signoff/power_sources.toml \
 	    openroad -exit -no_init -no_splash $(PROJECT_ROOT)/scripts/power_sources.tcl
+
+# Layer resistance and capacitance for the flow's estimates, fitted to the
+# kit's maximum extraction of a routed run (flow/layer_rc.tcl, generated;
+# scripts/layer_rc.tcl writes the per-net table, scripts/layer_rc_fit.py
+# fits it). Regenerate after a change of the grid or the layer use.
+LAYER_RC_INPUT ?= 6_final.odb
+LAYER_RC_CSV   ?= $(FLOW_REPORTS)/layer_rc.csv
+
+layer-rc:
+	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	rm -f $(LAYER_RC_CSV)
+	LAYER_RC_INPUT=$(LAYER_RC_INPUT) LAYER_RC_CSV=$(LAYER_RC_CSV) \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/layer_rc.tcl RUN_LOG_NAME_STEM=6_layer_rc
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layer_rc_fit.py --run $(FLOW_VARIANT) \
+	    $(LAYER_RC_CSV) $(FLOW_DIR)/layer_rc.tcl
 
 # Restart one stage from the database before it, for example
 # make flow-redo STAGE=2_1_floorplan

@@ -39,7 +39,7 @@ global_route -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITER
 # for over 25 minutes without an end on the tree of r3, and one in a session
 # of its own stopped on GRT-0183 (heap underflow in maze routing).
 if {$pass eq "repair"} {
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(LAYER_RC_TCL)
     log_cmd estimate_parasitics -global_routing
     set before [figures]
     log_figures "grt_repair: before" $before

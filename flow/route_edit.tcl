@@ -55,6 +55,26 @@ proc clear_extended_wires {} {
 }
 
 # ---------------------------------------------------------------- parasitics
+# OpenRCX with the kit's rules (rules: max, nom or min) into spef. The
+# technology LEF gives the cuts no resistance, so the kit's ohms per cut are
+# set for the extraction and the LEF values put back, to leave the database
+# as it was. The caller defines the process corner (define_process_corner).
+proc extract_kit {rules spef} {
+    set tech [ord::get_db_tech]
+    set saved {}
+    foreach {name ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        set layer [$tech findLayer $name]
+        lappend saved $layer [$layer getResistance]
+        $layer setResistance $ohms
+    }
+    set rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    log_cmd extract_parasitics -ext_model_file $rules_file
+    log_cmd write_spef $spef
+    foreach {layer ohms} $saved {
+        $layer setResistance $ohms
+    }
+}
+
 # Extracted networks are taken out again before the database is written.
 proc drop_parasitics {} {
     foreach net [[ord::get_db_block] getNets] {

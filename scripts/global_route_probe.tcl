@@ -68,7 +68,7 @@ global_route {*}$args
 write_guides $out/route.guide.part
 file rename -force $out/route.guide.part $out/route.guide
 
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_RC_TCL)
 estimate_parasitics -global_routing
 set settings "rounds $::env(PROBE_ITERATIONS), critical $::env(PROBE_CRITICAL)%, adjust {[env_var_or_empty GRT_LAYER_ADJUST]}"
 set report [open $out/figures.rpt w]
