@@ -120,22 +120,16 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER     = met4
 export FASTROUTE_TCL         = $(PROJECT_ROOT)/flow/fastroute.tcl
 
-# Layer resistance and capacitance of the project's own estimates (repair at
-# global route, clock ECO, post-route ECO, probes), fitted to the kit's
-# maximum extraction of a routed run (generated, make layer-rc). With the
-# platform's values, the estimate on the global route of run q108c gave 645
-# pins over the slew limit at ss and the sign-off extraction 6,116; the
-# extracted slew of those pins was 1.13 to 1.37 times the estimate (10% and
-# 90%), and long nets' wire capacitance 0.81 to 0.87 times the extracted.
-# The stock stages (placement, tree) keep the platform's values.
-export LAYER_RC_TCL ?= $(PROJECT_ROOT)/flow/layer_rc.tcl
-
-# Slew and capacitance repair aim this many percent under the limits. With
-# the fitted values the extracted slew of q108c's 6,116 sign-off violators
-# was 0.98 to 1.13 times the estimate (10% and 90%, median 1.06), and the
-# last global-route pass routes the repaired database again.
-export SLEW_MARGIN ?= 15
-export CAP_MARGIN  ?= 10
+# Layer resistance and capacitance of every estimate in the flow, the stock
+# stages' (LAYER_PARASITICS_FILE) and the project's own (LAYER_RC_TCL),
+# fitted to the kit's maximum extraction of a routed run (generated, make
+# layer-rc; runs/layer_rc.rst). With the platform's values, the estimate on
+# the global route of run q108c gave 645 pins over the slew limit at ss and
+# the sign-off extraction 6,116; the extracted slew of those pins was 1.13
+# to 1.37 times the estimate (10% and 90%), and long nets' wire capacitance
+# 0.81 to 0.87 times the extracted.
+export LAYER_RC_TCL          ?= $(PROJECT_ROOT)/flow/layer_rc.tcl
+export LAYER_PARASITICS_FILE  = $(LAYER_RC_TCL)
 
 # ---------------------------------------------------------------- placement
 # With the channels capped the placer raises the target to a uniform 0.67

@@ -96,6 +96,14 @@ GRT_CLOCK   ?= 0
 GRT_DIODES  ?= 1
 GRT_JUMPERS ?= 1
 
+# Slew and capacitance repair on the repair pass's wires aim this many
+# percent under the limits: with the fitted layer values the extracted slew
+# of q108c's 6,116 sign-off violators was 0.98 to 1.13 times the estimate
+# (10% and 90%), and the last pass routes the repaired database again
+# (runs/layer_rc.rst)
+GRT_SLEW_MARGIN ?= 10
+GRT_CAP_MARGIN  ?= 10
+
 GRT_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/global_route.tcl \
     MIN_CLK_ROUTING_LAYER=$(GRT_MIN_CLK_LAYER) GRT_ANTENNA_REPAIR=$(GRT_ANTENNA_REPAIR) GRT_JUMPERS=$(GRT_JUMPERS) \
     GRT_CONGESTION_ITERATIONS=$(GRT_CONGESTION_ITERATIONS)
@@ -108,7 +116,8 @@ grt-own:
 	rm -f $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/4_cts_repaired.odb $(FLOW_RESULTS)/4_cts_diodes.odb \
 	    $(FLOW_REPORTS)/grt_repair.rpt $(FLOW_REPORTS)/clock_eco_grt.rpt
 ifeq ($(GRT_REPAIR),1)
-	$(GRT_RUN) RUN_LOG_NAME_STEM=5_1_grt_repair GRT_PASS=repair GRT_INPUT=4_cts.odb
+	$(GRT_RUN) RUN_LOG_NAME_STEM=5_1_grt_repair GRT_PASS=repair GRT_INPUT=4_cts.odb \
+	    SLEW_MARGIN=$(GRT_SLEW_MARGIN) CAP_MARGIN=$(GRT_CAP_MARGIN)
 	test -f $(FLOW_RESULTS)/4_cts_repaired.odb
 endif
 ifeq ($(GRT_REPAIR)$(GRT_CLOCK),11)

@@ -33,5 +33,10 @@ set_layer_rc -via via2 -resistance 3.4100e-03
 set_layer_rc -via via3 -resistance 3.4100e-03
 set_layer_rc -via via4 -resistance 3.8000e-04
 
-set_wire_rc -signal -layer met1
+# Placement estimates: the values above averaged by each layer's share
+# of the routed signal wire
+# signal: met1 38%, met2 29%, met3 23%, met4 9%
+set_wire_rc -signal -resistance 1.1750e-03 -capacitance 1.9992e-04
+# clock: met1 39%, met2 35%, met3 22%, met4 3%
+# fitted mean, not applied: set_wire_rc -clock -resistance 1.2691e-03 -capacitance 1.9722e-04
 set_wire_rc -clock -layer met3

@@ -61,6 +61,11 @@ if {$::env(PROBE_PIN_ACCESS)} {
 set args [list -allow_congestion -congestion_iterations $::env(PROBE_ITERATIONS) -verbose \
     -congestion_report_file $out/congestion.rpt]
 if {$::env(PROBE_CRITICAL) > 0} {
+    # The router orders nets by their slack, which needs parasitics: without
+    # them every net has the same slack and the setting does nothing (probe
+    # C2 of runs/route_detours.rst gave exactly B2's figures).
+    source $::env(LAYER_RC_TCL)
+    estimate_parasitics -placement
     lappend args -critical_nets_percentage $::env(PROBE_CRITICAL)
 }
 puts "grt_probe: global_route $args"

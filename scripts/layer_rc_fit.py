@@ -207,8 +207,33 @@ def main():
         name = stack[i][0]
         lines.append(f"set_layer_rc -via {name} -resistance "
                      f"{CUT_OHMS[name] * 1e-3:.4e}")
+    # Placement estimates take one value for every signal wire: the fitted
+    # values averaged over the layers by the share of the signal wire that
+    # each carries on the routed run. Clock wires keep the platform's
+    # choice of met3, at its fitted values: the tree builder's buffering is
+    # tuned with it, and the fitted clock mean (about eight times met3's
+    # resistance) is written as a comment only.
     lines.append("")
-    lines.extend(wire_rc)
+    lines.append("# Placement estimates: the values above averaged by each layer's share")
+    lines.append("# of the routed signal wire")
+    for kind in ("signal", "clock"):
+        rows_of_kind = np.array([row[1] == kind for row in rows]) & keep
+        if rows_of_kind.sum() == 0:
+            fail(f"no {kind} net of {MIN_LENGTH_UM} um or more")
+        used = lengths[rows_of_kind].sum(axis=0)
+        weights = used / used.sum()
+        mean_cap = sum(weights[j] * values[names[j]][0] for j in range(len(names)))
+        mean_res = sum(weights[j] * values[names[j]][1] for j in range(len(names)))
+        shares = ", ".join(f"{names[j]} {100 * weights[j]:.0f}%"
+                           for j in range(len(names)) if weights[j] >= 0.005)
+        lines.append(f"# {kind}: {shares}")
+        command = (f"set_wire_rc -{kind} -resistance {mean_res:.4e} "
+                   f"-capacitance {mean_cap:.4e}")
+        if kind == "signal":
+            lines.append(command)
+        else:
+            lines.append(f"# fitted mean, not applied: {command}")
+            lines.extend(line for line in wire_rc if " -clock " in line)
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
