@@ -179,12 +179,20 @@ foreach inst [$block getInsts] {
     }
 }
 
-# ---------------------------------------------------------------- wires of changed nets
-# A net keeps its wire only if its pins are the same as before and none of
-# its cells was added, resized or moved.
+# ---------------------------------------------------------------- wires
+# Nets whose pins changed, or one of whose cells was added, resized or
+# moved, get a new global route from the incremental pass below; every
+# other net keeps its guides. The detailed router of this build does not
+# keep the wires that it finds in the database: on run qe it routed every
+# net again around the kept wires and had 130,644 violations at 30% of its
+# first iteration, where a route from the guides alone had 22,457
+# (runs/layer_rc.rst). So every signal wire is removed, and the detailed
+# route below routes the whole design again from the guides, those of the
+# unchanged nets being the ones that the routed original was built on.
+set changed_nets 0
 set cleared 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial]} {
         continue
     }
     set name [$net getName]
@@ -197,13 +205,13 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$touched} {
+    incr changed_nets $touched
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr cleared
     }
 }
-set extended [clear_extended_wires]
-puts "eco: wires of $cleared changed nets and $extended with an extended point removed"
+puts "eco: $changed_nets changed nets; wires of all $cleared routed signal nets removed"
 
 log_cmd global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
@@ -271,8 +279,8 @@ puts $report ""
 puts $report [format "%-38s %12d" "Cells added by repair" $added]
 puts $report [format "%-38s %12d" "Cells resized by repair" $resized]
 puts $report [format "%-38s %12d" "Antenna diodes added" $diodes]
-puts $report [format "%-38s %12d" "Changed nets rerouted" $cleared]
-puts $report [format "%-38s %12d" "Nets with an extended point rerouted" $extended]
+puts $report [format "%-38s %12d" "Changed nets (new global route)" $changed_nets]
+puts $report [format "%-38s %12d" "Signal nets routed again in detail" $cleared]
 puts $report [format "%-38s %12s" "Detailed-route iteration cap" \
     [expr {[info exists ::env(ECO_DRT_END_ITER)] && $::env(ECO_DRT_END_ITER) ne "" ? $::env(ECO_DRT_END_ITER) : "none"}]]
 close $report

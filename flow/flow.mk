@@ -168,16 +168,18 @@ cts-clock-own:
 route-own: grt-own
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The post-route stages below are not part of final-own. After any edit the
-# detailed router of this flow started again from all guides (run r3, section
-# 4 of runs/route_r3.rst), which costs a full detailed route.
+# The post-route stages below are not part of final-own.
 #
-# Post-route repair of slew, capacitance, setup, hold and antennas on
-# 5_route.odb by flow/eco.tcl, which keeps the routed original as
-# 5_route_pre_eco.odb and writes eco.rpt. ECO_DRT_END_ITER caps its
-# detailed-route iterations (empty: no cap).
+# Post-route repair of slew, capacitance, setup and hold on 5_route.odb by
+# flow/eco.tcl, on the kit's extraction of the routed wires; it keeps the
+# routed original as 5_route_pre_eco.odb and writes eco.rpt. The changed
+# nets get a new global route, and the detailed router then routes the
+# whole design again from the guides (about as long as the first detailed
+# route). ECO_DRT_END_ITER caps its iterations (empty: no cap).
+# ECO_ANTENNA_ROUNDS rounds of diodes and detailed route follow; each round
+# is a full detailed route again, so none by default.
 ECO_DRT_END_ITER   ?=
-ECO_ANTENNA_ROUNDS ?= 3
+ECO_ANTENNA_ROUNDS ?= 0
 
 eco-own:
 	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)

@@ -1,0 +1,131 @@
+Estimate against extraction: fitted layer RC (runs q108c, qe, fz)
+=================================================================
+
+1. The gap (run ``q108c``)
+--------------------------
+
+Sign-off of ``q108c`` counted 6,098 pins over the 0.75 ns slew limit at ss,
+where the repair pass at global route had left 44 on its own estimate. Two
+probes on ``q108c``'s databases (one thread each, probe script not kept)
+read the slew of every pin in sign-off's ss violator list (6,116 pins,
+94 of them SRAM inputs at the views' 0.04 ns):
+
+* on the last global-route pass (``5_1_grt.odb``, ``estimate_parasitics
+  -global_routing`` with the platform's layer values) 645 pins were over
+  the limit; the repair pass had routed the database before its own edits,
+  so 44 is the figure of a different route;
+* on the routed database with sign-off's ss SPEF (OpenRCX, the kit's
+  maximum rules) the 6,116 sign-off pins; their extracted slew was 1.26
+  times the estimate (median; 1.13 at 10%, 1.37 at 90%), and their
+  estimated slew 0.61 to 0.75 ns (10% to 90%): nearly every one was
+  just under the limit on the estimate.
+
+``report_net`` of two of the worst nets gave wire capacitance 475 fF
+estimated against 584 fF extracted (``u_loop/net952``) and 376 against
+515 fF (``g_chan[0].u_channel/net5529``).
+
+2. The fit (``make -f flow/flow.mk layer-rc``)
+----------------------------------------------
+
+``scripts/layer_rc.tcl`` writes, for every signal and clock net of a routed
+run, the estimate's and the maximum extraction's wire capacitance and
+resistance and the net's global-route length per layer (the flow's own
+``write_rc_csv`` from ``$FLOW_HOME/util``). ``scripts/layer_rc_fit.py``
+fits the capacitance and resistance per micron of met1 to met4 (least
+squares, nets of 50 um or more, cuts at the kit's ohms) and writes
+``flow/layer_rc.tcl``; li1 and met5 carry under 1% of the wire and keep
+the platform's values scaled by the mean ratio. On ``q108c`` (19,486 nets):
+
+=====  ==================  ==================  ==================  ==================
+Layer  C platform (fF/um)  C fitted (fF/um)    R platform (ohm/um)  R fitted (ohm/um)
+=====  ==================  ==================  ==================  ==================
+met1   0.172               0.177               0.893               1.659
+met2   0.136               0.191               0.893               1.598
+met3   0.215               0.238               0.157               0.223
+met4   0.148               0.227               0.157               0.236
+=====  ==================  ==================  ==================  ==================
+
+Estimated over extracted wire capacitance, summed by net length (platform
+/ fitted): under 50 um 1.512 / 1.665 (75,033 nets), 50 to 200 um 0.947 /
+1.082, 200 to 1,000 um 0.866 / 1.027, 1,000 um and over 0.814 / 0.983.
+Short nets stay overestimated (the global route's gcell lengths); long
+nets, where slew and setup are lost, now match. The fitted resistance also
+absorbs the detailed route's extra length and vias over the global route's.
+
+The same probe on the last global-route pass with the fitted values gave
+5,487 pins over the limit (645 with the platform's), and the extracted
+slew of the 6,116 sign-off pins was 1.06 times the estimate (median; 0.98
+at 10%, 1.13 at 90%). The project's estimates (repair at global route,
+clock ECO, post-route ECO, probes) now read ``flow/layer_rc.tcl``
+(``LAYER_RC_TCL``); the stock placement and tree stages keep the
+platform's values. Slew repair aims 15% under the limit and capacitance
+repair 10% (``SLEW_MARGIN``, ``CAP_MARGIN``), for the remaining spread and
+for the last pass's route, which differs from the repair pass's.
+
+The fit script was seen to fail on a table cut short (``FAIL layer_rc_fit
+...: 2 fields, expected 19``) and on a field that is not a number.
+
+3. Run ``fz``: the frozen outline with the fitted values and 15% margins
+-----------------------------------------------------------------------
+
+``fz`` is the first run on the frozen outline (``FROZEN_DIE_UM``), with
+the fitted values in the project's estimates and a 15% slew and 10%
+capacitance margin in every repair. It was stopped at the start of its
+detailed route. The repair pass at global route:
+
+====================  ===========  ================  =====  ====  ======
+Step                  Setup ss     Hold ss / ff      Slew   Cap   Cells
+====================  ===========  ================  =====  ====  ======
+before                -4.178       +0.221 / -0.080   9,509  88    95,450
+repair_design         -1.583       +0.221 / -0.080   29     1     96,749
+repair_timing         -0.068       +0.252 / +0.020   29     1     96,786
+====================  ===========  ================  =====  ====  ======
+
+The tool's lines: ``RSZ-0039 Resized 3011 instances``, ``RSZ-0038 Inserted
+1299 buffers in 1896 nets`` (``q108c``'s pass added 242 cells). The
+legalization after it (``detailed_placement -max_displacement 600``) moved
+10,732 cells by 194,571 um in all, 559 of them by 100 um or more (666 of
+the cells moved 50 um or more are ``g_rep[1].u_row`` cells from the
+south-west corner, sent up to 367 um), and raised the half-perimeter wire
+from 4.142 to 4.393 m (6%; ``q108c``: 0%). The global route's wire rose
+from 6.68 m (repair pass) to 7.15 m (diode pass), and its overflow from 386
+to 10,396 (diode pass) and 10,598 (last pass; ``q108c``: 533, 510, 496).
+With that overflow the run was stopped rather than detail-routed.
+
+Diagnosis: the repair itself reached its targets; the overflow came from
+placing its edits in a full placement. The fix taken: the fitted values
+now serve the stock stages as well (``LAYER_PARASITICS_FILE``), so that the
+placement's own repair (``3_4``) and the tree see the slew that the route
+will have, and the global-route pass finds less to change; the signal wire
+of placement estimates is the fitted values averaged by each layer's share
+of the routed signal wire (met1 38%, met2 29%, met3 23%, met4 9% on
+``q108c``); the margins apply only at the global-route repair pass (10%
+and 10%, ``GRT_SLEW_MARGIN``, ``GRT_CAP_MARGIN``).
+
+4. Post-route repair on ``q108c`` (run ``qe``), first form
+----------------------------------------------------------
+
+``make eco-own`` on a copy of ``q108c``'s routed database (run ``qe``, 3
+threads) extracted the routed wires and gave exactly sign-off's figures
+(setup -1.291 ns, hold -0.278 / -0.176 ns, 6,116 slew and 12 capacitance
+pins), then on its own estimate (extracted wires for unchanged nets):
+
+====================  ===========  ================  =====  ====
+Step                  Setup ss     Hold ss / ff      Slew   Cap
+====================  ===========  ================  =====  ====
+routed (extracted)    -1.291       -0.278 / -0.176   6,116  12
+repair_design         -1.114       -0.278 / -0.176   230    7
+repair_timing setup   +0.048       -0.278 / -0.176   230    7
+repair_timing hold    +0.048       +0.219 / +0.021   230    7
+====================  ===========  ================  =====  ====
+
+It added 675 cells and resized 1,771, and removed the wires of 5,909
+changed nets and 1,086 with an extended point. The detailed router then
+did not keep the other nets' wires: its track assignment took every net's
+guides (373,211 vertical wires), and its first iteration reached 10% after
+17 min 41 s and 30% with 130,644 violations after about 30 min, where
+``q108c``'s route from the guides alone reached 30% with 22,457 after 2 min
+12 s (13 threads). It was stopped. The stage now removes every signal wire
+and routes the whole design again from the guides (the unchanged nets'
+guides are those of the routed original), and no longer runs antenna
+rounds by default, since each round is a full detailed route again.
