@@ -81,6 +81,9 @@ GRT_ANTENNA_REPAIR ?= 0
 # +0.171 to -0.619 ns at ss (runs/route_detours.rst)
 GRT_CONGESTION_ITERATIONS ?= 10
 GRT_MIN_CLK_LAYER         ?= met2
+# Share of nets, by slack, that the router keeps out of its rip-up rounds
+# (flow/global_route.tcl; runs/layer_rc.rst section 5)
+GRT_CRITICAL_NETS         ?= 10
 
 # Global route of the tree database by flow/global_route.tcl. With
 # GRT_REPAIR, a first pass repairs slew, capacitance, setup and hold on its
@@ -106,7 +109,7 @@ GRT_CAP_MARGIN  ?= 10
 
 GRT_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/global_route.tcl \
     MIN_CLK_ROUTING_LAYER=$(GRT_MIN_CLK_LAYER) GRT_ANTENNA_REPAIR=$(GRT_ANTENNA_REPAIR) GRT_JUMPERS=$(GRT_JUMPERS) \
-    GRT_CONGESTION_ITERATIONS=$(GRT_CONGESTION_ITERATIONS)
+    GRT_CONGESTION_ITERATIONS=$(GRT_CONGESTION_ITERATIONS) GRT_CRITICAL_NETS=$(GRT_CRITICAL_NETS)
 
 GRT_REPAIRED = $(if $(filter 1,$(GRT_REPAIR)),4_cts_repaired.odb,4_cts.odb)
 GRT_ROUTED   = $(if $(filter 1,$(GRT_DIODES)),4_cts_diodes.odb,$(GRT_REPAIRED))

@@ -28,9 +28,22 @@ set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] pre_global_route.tcl]
 
+# The router orders nets by slack and keeps the most critical share out of
+# its rip-up rounds, which needs parasitics for the slack. On q108c's diode
+# pass database, 10% took the overflow from 496 to 434 and the clock trunk
+# nets off their detours (clk_core_trunk_47: 4,906 um of guides for 942 um
+# between its pins, then no longer detoured), and the estimated hold at ss
+# from -0.589 to -0.015 ns (runs/layer_rc.rst section 5).
+set route_args [list -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/[expr {$pass eq "route" ? "congestion.rpt" : "congestion_$pass.rpt"}]]
+if {$::env(GRT_CRITICAL_NETS) > 0} {
+    source $::env(LAYER_RC_TCL)
+    log_cmd estimate_parasitics -placement
+    lappend route_args -critical_nets_percentage $::env(GRT_CRITICAL_NETS)
+}
+
 pin_access
-global_route -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/[expr {$pass eq "route" ? "congestion.rpt" : "congestion_$pass.rpt"}]
+log_cmd global_route {*}$route_args
 
 # ---------------------------------------------------------------- repair
 # Slew, capacitance, setup and hold are repaired on the wires of a first
