@@ -129,3 +129,32 @@ guides (373,211 vertical wires), and its first iteration reached 10% after
 and routes the whole design again from the guides (the unchanged nets'
 guides are those of the routed original), and no longer runs antenna
 rounds by default, since each round is a full detailed route again.
+
+5. Critical nets in the global route (probes on ``q108c``)
+----------------------------------------------------------
+
+Probe ``C2`` of ``runs/route_detours.rst`` (``-critical_nets_percentage
+10``) had given exactly the figures of the probe without it. The router
+orders nets by their slack, and the probe had estimated no parasitics
+before routing, so every net had the same slack. Two probes now routed
+``q108c``'s diode-pass database (``4_cts_diodes.odb``, 10 rounds, 1
+thread, ``make grt-probe``), one without critical nets and one with 10%
+after ``estimate_parasitics -placement`` on the fitted values; figures on
+the router's wires with the fitted values:
+
+==============  ========  ========  ===============  ===============  =====
+Probe           Overflow  Wire (m)  Detoured nets    Setup ss (ns)    Slew
+==============  ========  ========  ===============  ===============  =====
+critical 0%     496       6.556     1,433            -1.736           5,487
+critical 10%    434       6.509     1,383            -1.579           5,343
+==============  ========  ========  ===============  ===============  =====
+
+Hold at ss / ff on the router's wires: -0.589 / -0.574 ns without, -0.015
+/ -0.213 ns with (435 and 61 endpoints). The first probe repeats
+``q108c``'s last pass exactly (496). Without critical nets, 10 clock trunk
+nets were among the detoured (``clk_core_trunk_47``: 4,906 um of guides
+for 942 um between its two pins; ``_11``, ``_28``, ``_25``, ``_31``,
+``_9``, ``_15``, ``_29``, ``_17``, ``_53``); with 10%, two
+(``clk_core_trunk_19``: 2,700 um for 918 um; ``_32``: 2,662 for 1,129).
+The global route now runs with ``-critical_nets_percentage 10`` on the
+fitted placement estimate in all three passes (``GRT_CRITICAL_NETS``).
