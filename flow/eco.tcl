@@ -206,14 +206,21 @@ foreach net [$block getNets] {
         }
     }
     incr changed_nets $touched
-    if {[$net getWire] ne "NULL"} {
+}
+
+# The incremental pass routes the changed nets only; with every wire gone
+# before it, it routed the whole design again in maze mode and had not
+# ended after 10 minutes.
+
+log_cmd global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr cleared
     }
 }
 puts "eco: $changed_nets changed nets; wires of all $cleared routed signal nets removed"
-
-log_cmd global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # ============================================================================
 # Detailed route and antennas

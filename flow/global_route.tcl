@@ -57,6 +57,7 @@ if {$pass eq "repair"} {
     set before [figures]
     log_figures "grt_repair: before" $before
 
+    set snapshot [cell_snapshot]
     repair_design_helper
     log_figures "grt_repair: design" [figures]
     repair_timing_helper -setup
@@ -64,8 +65,15 @@ if {$pass eq "repair"} {
     set after [figures]
     log_figures "grt_repair: timing" $after
 
-    log_cmd detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-    check_placement -verbose
+    # Only the added and resized cells are legalized; every other cell is
+    # locked. A legalization of the whole placement after the repair of run
+    # h1 (1,817 resized, 686 buffers) pushed 654 cells of the full
+    # south-west corner by 100 um or more and raised the half-perimeter
+    # wire by 7%, and the next pass overflowed by 16,747
+    # (runs/layer_rc.rst section 6).
+    set edited [edited_cells $snapshot]
+    puts "grt_repair: [llength $edited] cells added or resized"
+    legalize_edited $edited
 
     set report [open $::env(REPORTS_DIR)/grt_repair.rpt w]
     puts $report "Repair on the wires of the first global route (after: the repair's own estimate)"

@@ -25,6 +25,28 @@ proc legalize_edited {names} {
     check_placement -verbose
 }
 
+# ---------------------------------------------------------------- edited cells
+# Master and place of every instance, taken before an edit
+proc cell_snapshot {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $state
+}
+
+# Instances added or given another master since the snapshot
+proc edited_cells {state} {
+    set edited {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $state $name] || [lindex [dict get $state $name] 0] ne [[$inst getMaster] getName]} {
+            lappend edited $name
+        }
+    }
+    return $edited
+}
+
 # ---------------------------------------------------------------- extended points
 # The detailed router reads back a wire that holds an extended point as a
 # diagonal segment and fails on it (DRT-1010 on 32 such nets of run base,
