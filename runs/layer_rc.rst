@@ -158,3 +158,48 @@ for 942 um between its two pins; ``_11``, ``_28``, ``_25``, ``_31``,
 (``clk_core_trunk_19``: 2,700 um for 918 um; ``_32``: 2,662 for 1,129).
 The global route now runs with ``-critical_nets_percentage 10`` on the
 fitted placement estimate in all three passes (``GRT_CRITICAL_NETS``).
+
+6. Runs ``h1`` and ``h2``: fitted values in every stage
+--------------------------------------------------------
+
+Both start from synthesis on the frozen outline with the fitted values in
+every stage, critical nets at 10% and the 10% margins at the global-route
+repair pass; ``h2`` adds timing-driven global placement
+(``GPL_TIMING_DRIVEN=1``).
+
+``h2``'s placer grew its virtual repair by 12,115 gcells (``GPL-0109``) and
+raised its target density to 0.674; the tree stage's legalization then
+failed (``DPL-0036 Detailed placement failed``, on flops of
+``g_rep[1].u_row`` and ``g_rep[2].u_row``). Stopped there.
+
+``h1``'s repair pass (first form, whole-placement legalization):
+
+====================  ===========  ================  =====  ====  ======
+Step                  Setup ss     Hold ss / ff      Slew   Cap   Cells
+====================  ===========  ================  =====  ====  ======
+before                -6.201       -0.266 / -0.415   5,134  92    96,298
+repair_timing         -0.292       +0.225 / +0.021   64     0     97,102
+====================  ===========  ================  =====  ====  ======
+
+(``RSZ-0039 Resized 1817 instances``, ``RSZ-0038 Inserted 686 buffers in
+1254 nets``.) The placement stage's own repair, now on the fitted values,
+had already added cells (96,298 against ``fz``'s 95,450 at the same
+point), and the repair pass had half ``fz``'s edits, but its legalization
+again raised the half-perimeter wire by 7%: it moved 654 cells by 100 um
+or more, 932 of those moved 50 um or more being ``g_rep[1].u_row`` and
+``g_rep[0].u_row`` cells from the south-west corner (x 0 to 300, y 0 to
+200 um). Overflow 689 before the repair, 16,747 on the diode pass (wire
+6.75 to 7.26 m); stopped.
+
+Cause: the south-west corner is full. On ``h1``'s tree database the cell
+area in 50 um squares of x 0 to 450 and y 0 to 450 um is 76% to 107% of
+the square. The placer starts at a target density of 0.68 with no filler
+area left (``GPL-0060 Total filler area: 0.000``), and its routability
+mode raises the target step by step towards 0.91 before reverting to its
+least congested step. Every cell that the repair adds or enlarges there
+has no free site near it, so a legalization of the whole placement shifts
+chains of cells by up to 370 um.
+
+Fix: the repair pass now legalizes only its added and resized cells, with
+every other cell locked (``legalize_edited``, as the post-route ECO
+does).
