@@ -186,9 +186,9 @@ repair_timing         -0.292       +0.225 / +0.021   64     0     97,102
 had already added cells (96,298 against ``fz``'s 95,450 at the same
 point), and the repair pass had half ``fz``'s edits, but its legalization
 again raised the half-perimeter wire by 7%: it moved 654 cells by 100 um
-or more, 932 of those moved 50 um or more being ``g_rep[1].u_row`` and
-``g_rep[0].u_row`` cells from the south-west corner (x 0 to 300, y 0 to
-200 um). Overflow 689 before the repair, 16,747 on the diode pass (wire
+or more, and 932 of the cells that it moved 50 um or more are
+``g_rep[1].u_row`` and ``g_rep[0].u_row`` cells from the south-west corner
+(x 0 to 300, y 0 to 200 um). Overflow 689 before the repair, 16,747 on the diode pass (wire
 6.75 to 7.26 m); stopped.
 
 Cause: the south-west corner is full. On ``h1``'s tree database the cell
