@@ -32,7 +32,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 log_cmd read_db $routed
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-source $::env(LAYER_RC_TCL)
+source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 set ::clock_tree_built 1

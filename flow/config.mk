@@ -120,16 +120,16 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER     = met4
 export FASTROUTE_TCL         = $(PROJECT_ROOT)/flow/fastroute.tcl
 
-# Layer resistance and capacitance of every estimate in the flow, the stock
-# stages' (LAYER_PARASITICS_FILE) and the project's own (LAYER_RC_TCL),
-# fitted to the kit's maximum extraction of a routed run (generated, make
-# layer-rc; runs/layer_rc.rst). With the platform's values, the estimate on
-# the global route of run q108c gave 645 pins over the slew limit at ss and
-# the sign-off extraction 6,116; the extracted slew of those pins was 1.13
-# to 1.37 times the estimate (10% and 90%), and long nets' wire capacitance
-# 0.81 to 0.87 times the extracted.
-export LAYER_RC_TCL          ?= $(PROJECT_ROOT)/flow/layer_rc.tcl
-export LAYER_PARASITICS_FILE  = $(LAYER_RC_TCL)
+# Layer resistance and capacitance of the project's post-route ECO and
+# probes (LAYER_RC_TCL), fitted to the kit's maximum extraction of a routed
+# run (generated, make layer-rc; runs/layer_rc.rst). The fit matches long
+# nets (estimated over extracted wire capacitance 0.98 to 1.03 from 200 um
+# up) but overestimates short ones (1.67 under 50 um), and the repairs that
+# it drove before the detailed route made too many edits for the full
+# placement to take (runs fz, h1: overflow 10,598 and 16,747). The stock
+# stages, the tree's clock ECO and the repair pass at global route keep the
+# platform's values.
+export LAYER_RC_TCL ?= $(PROJECT_ROOT)/flow/layer_rc.tcl
 
 # ---------------------------------------------------------------- placement
 # With the channels capped the placer raises the target to a uniform 0.67

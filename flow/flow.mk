@@ -100,12 +100,11 @@ GRT_DIODES  ?= 1
 GRT_JUMPERS ?= 1
 
 # Slew and capacitance repair on the repair pass's wires aim this many
-# percent under the limits: with the fitted layer values the extracted slew
-# of q108c's 6,116 sign-off violators was 0.98 to 1.13 times the estimate
-# (10% and 90%), and the last pass routes the repaired database again
-# (runs/layer_rc.rst)
-GRT_SLEW_MARGIN ?= 10
-GRT_CAP_MARGIN  ?= 10
+# percent under the limits. None by default: every edit of that pass has
+# to find room in a full placement (runs/layer_rc.rst section 6), and the
+# post-route ECO repairs on extracted wires.
+GRT_SLEW_MARGIN ?= 0
+GRT_CAP_MARGIN  ?= 0
 
 GRT_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/global_route.tcl \
     MIN_CLK_ROUTING_LAYER=$(GRT_MIN_CLK_LAYER) GRT_ANTENNA_REPAIR=$(GRT_ANTENNA_REPAIR) GRT_JUMPERS=$(GRT_JUMPERS) \

@@ -37,7 +37,7 @@ source [file join [file dirname [info script]] pre_global_route.tcl]
 set route_args [list -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/[expr {$pass eq "route" ? "congestion.rpt" : "congestion_$pass.rpt"}]]
 if {$::env(GRT_CRITICAL_NETS) > 0} {
-    source $::env(LAYER_RC_TCL)
+    source $::env(PLATFORM_DIR)/setRC.tcl
     log_cmd estimate_parasitics -placement
     lappend route_args -critical_nets_percentage $::env(GRT_CRITICAL_NETS)
 }
@@ -52,7 +52,7 @@ log_cmd global_route {*}$route_args
 # for over 25 minutes without an end on the tree of r3, and one in a session
 # of its own stopped on GRT-0183 (heap underflow in maze routing).
 if {$pass eq "repair"} {
-    source $::env(LAYER_RC_TCL)
+    source $::env(PLATFORM_DIR)/setRC.tcl
     log_cmd estimate_parasitics -global_routing
     set before [figures]
     log_figures "grt_repair: before" $before
