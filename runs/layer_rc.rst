@@ -203,3 +203,29 @@ chains of cells by up to 370 um.
 Fix: the repair pass now legalizes only its added and resized cells, with
 every other cell locked (``legalize_edited``, as the post-route ECO
 does).
+
+7. ``h1`` again: edited cells legalized alone; the values' use narrowed
+----------------------------------------------------------------------
+
+``h1``'s global route was run again from its tree database with the repair
+pass legalizing only its edits (2,645 cells added or resized, the rest
+locked). Repair figures as before (setup -0.316 ns, hold +0.225 / +0.021
+ns, slew 65 pins on its estimate, 97,096 cells); the legalization moved an
+edited cell up to 829 um and raised the half-perimeter wire by 4% (7%
+before). The diode pass overflowed by 3,617 (met1 839, met2 1,383, met3
+1,069, met4 326; wire 7.06 m) against 689 before the repair, so the run was
+stopped before its last pass.
+
+Cause of the many edits: the fitted values match long nets but estimate
+the wire capacitance of nets under 50 um at 1.67 times the extracted
+(section 2), and those are four nets in five. The repair at placement and
+at global route then fixes short nets that the extraction finds in order,
+and each edit in the full placement costs wire. The post-route repair of
+run ``qe`` (section 8) edited about 1,000 cells, on extracted wires.
+
+The stock stages, the tree's clock ECO and the repair pass at global route
+are back on the platform's values with no margins, as in ``q108c``; the
+fitted values serve the post-route ECO (for the changed nets, whose wires
+it estimates) and the probes. The global route keeps the critical nets
+(section 5; its slack now on the platform's placement estimate) and the
+repair pass keeps the edited-cells legalization.
