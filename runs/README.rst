@@ -76,7 +76,19 @@ q217       a9b9fc3   global rt.  +0.057 ns  0         +0.22/+0.02  406       -- 
 q108       a9b9fc3   det. route  --         --        --           616       265    --          power_grid_tracks.rst
 q108c      a9b9fc3   global rt.  +0.007 ns  0         +0.23/+0.02  496       --     --          power_grid_tracks.rst
 q108c      a9b9fc3   det. route  --         --        --           496       0      --          power_grid_tracks.rst
+fz         a9b9fc3   global rt.  -0.068 ns  -0.1      +0.25/+0.02  10,598    --     --          layer_rc.rst
+h2         a9b9fc3   tree        --         --        --           stopped   --     --          layer_rc.rst
+h1         a9b9fc3   global rt.  -0.292 ns  -0.4      +0.23/+0.02  16,747    --     --          layer_rc.rst
+h1         a9b9fc3   global rt.  -0.316 ns  -0.4      +0.23/+0.02  3,617     --     --          layer_rc.rst
+h3         a9b9fc3   global rt.  -0.149 ns  -0.1      +0.25/+0.02  533       --     --          layer_rc.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
+
+Runs ``fz``, ``h1`` and ``h3`` are on the frozen outline; their global-route
+rows give the repair pass's own estimate after repair, and the overflow of
+the last pass (``h3``) or of the diode pass where the run was stopped
+before its last pass (``fz``, ``h1``; the second ``h1`` row with the
+edited-cells legalization). ``h2`` stopped in the tree stage's
+legalization (``DPL-0036``).
 
 WNS of the global-route rows is the placed figure of the same run; for p1
 and base it is the figure after the tree, and base's DRC count is the
