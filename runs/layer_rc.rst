@@ -229,3 +229,34 @@ fitted values serve the post-route ECO (for the changed nets, whose wires
 it estimates) and the probes. The global route keeps the critical nets
 (section 5; its slack now on the platform's placement estimate) and the
 repair pass keeps the edited-cells legalization.
+
+8. Post-route repair on ``q108c`` (run ``qe``), routed again from the guides
+----------------------------------------------------------------------------
+
+The stage of section 4 was changed to remove every signal wire and route
+the whole design again from the guides. A first attempt removed the wires
+before the incremental global route, which then routed every net again in
+its maze stage and had not ended after 10 minutes; it was stopped, and the
+wires are now removed after it. The run that followed (``qe``, 6
+threads, fitted values for the changed nets, no margins):
+
+====================  ===========  ================  =====  ====
+Step                  Setup ss     Hold ss / ff      Slew   Cap
+====================  ===========  ================  =====  ====
+routed (extracted)    -1.291       -0.278 / -0.176   6,116  12
+repair_design         -1.108       -0.278 / -0.176   246    7
+repair_timing setup   +0.001       -0.278 / -0.176   246    7
+repair_timing hold    +0.001       +0.219 / +0.021   246    7
+====================  ===========  ================  =====  ====
+
+366 cells added and 621 resized; legalized alone, they moved up to 187.5
+um and left the half-perimeter wire unchanged (``delta HPWL 0 %``). 2,510
+nets changed and took a new global route, and the wires of all 92,374
+routed signal nets were removed. The detailed route's first three
+iterations ended at 113,316, 80,980 and 76,501 violations, against
+101,622, 70,270 and 68,046 in ``q108c``'s own route from its guides, so
+the route from the kept guides behaves as a first route does. It was
+then paused to give its threads to run ``h3`` and ended there; its result
+and its sign-off figures are not known. The repair's own figures rest on
+the fitted values for the 2,510 changed nets and on extraction for the
+rest.
