@@ -119,10 +119,7 @@ log_cmd remove_fillers
 
 # Cells, their places and the pins of every net before repair, to find what
 # the repair changed
-set cell_state {}
-foreach inst [$block getInsts] {
-    dict set cell_state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set cell_state [cell_snapshot]
 
 proc net_pins {net} {
     set pins {}
