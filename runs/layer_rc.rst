@@ -260,3 +260,51 @@ then paused to give its threads to run ``h3`` and ended there; its result
 and its sign-off figures are not known. The repair's own figures rest on
 the fitted values for the 2,510 changed nets and on extraction for the
 rest.
+
+9. Run ``h3``: routed and signed off on the frozen outline
+----------------------------------------------------------
+
+``h3`` takes ``fz``'s placement (platform values, no margins; the same
+commit's floorplan and placement steps) and runs the tree, the global
+route with critical nets at 10% and the repair pass legalizing its edits
+alone, the detailed route at 14 threads, fill and GDS. Repair pass: setup
+-1.864 to -0.149 ns, slew 3,974 to 34 pins and hold +0.248 / +0.023 ns on
+its estimate, 1,105 cells added or resized (95,450 to 95,771 cells), the
+legalization moving edited cells up to 622 um (40,683 um in all) and
+raising the half-perimeter wire by 1%. Overflow 438 (repair pass), 580
+(diode pass), 533 (last pass; wire 6.79 m). Three trunk nets kept a detour
+(``clk_core_trunk_19``: 3,079 um of guides for 1,297 um between its pins;
+``_45``, ``_26``). The detailed route converged: 105,149 violations after
+iteration 0, 22,280 after 3, 1,108 after 8, 0 after 18 (81 minutes).
+Layout picture: ``runs/h3_route.png``.
+
+``make signoff`` on it (``SIGNOFF_BUILD=0``, ``runs/signoff.csv``):
+SIGNOFF FAIL with 25 checks passed; failed antenna, slack, clocks and
+electrical; goals now pass (die 4,021,452 um2). Own checks: all pass but
+``macro_routes`` (overflow 533) and ``clocks``.
+
+==================================  ================  ================
+Figure                              ``q108c``         ``h3``
+==================================  ================  ================
+Setup at ss (endpoints)             -1.291 ns (18)    -6.176 ns (170)
+Hold at ss / tt / ff                -0.278/-0.264/    +0.040/-0.063/
+                                    -0.176 ns         -0.064 ns
+Port-register skew at ss            0.648 ns          0.363 ns
+Skew at ss / ff                     1.001 / 0.511 ns  0.660 / 0.356 ns
+Insertion at ss, largest            3.932 ns          3.656 ns
+Offsets within 0.15 ns of plan      14 of 18          17 of 18
+Clock-pin slew at tt                128 ps            180 ps (34 pins)
+Slew pins at ss / capacitance       6,098 / 12        6,535 / 50
+Antenna nets                        378               392
+IR drop, VDD                        0.59%             0.48%
+==================================  ================  ================
+
+The clock figures and hold follow the trunk nets leaving their detours.
+Setup, slew and the clock-pin slew are lost inside ``g_rep[1].u_row``: its
+worst path runs through small gates driving 110 to 213 fF (``_3606_``,
+a ``nand4_1``, at 3.27 ns of slew) in the south-west corner, where the
+repair pass found no free site near its edited cells and placed them up to
+622 um away. The corner needs room before any repair there: a density cap
+on it like the bit buffer's corner, or a lower density for those rows, is
+the next change; and the post-route repair (section 8) the stage after the
+route.
