@@ -264,8 +264,9 @@ rest.
 9. Run ``h3``: routed and signed off on the frozen outline
 ----------------------------------------------------------
 
-``h3`` takes ``fz``'s placement (platform values, no margins; the same
-commit's floorplan and placement steps) and runs the tree, the global
+``h3`` takes ``fz``'s placement (platform values, no margins; the
+floorplan and placement scripts and settings are those of the current
+flow) and runs the tree, the global
 route with critical nets at 10% and the repair pass legalizing its edits
 alone, the detailed route at 14 threads, fill and GDS. Repair pass: setup
 -1.864 to -0.149 ns, slew 3,974 to 34 pins and hold +0.248 / +0.023 ns on
