@@ -262,6 +262,9 @@ Share left to the chip top (run rel)            2.93% per rail
 Static drop, sign-off run of run q108c          0.59% (9.36 mV), met5 straps fed at their
                                                 ends only
 Share left to the chip top (run q108c)          2.41% per rail
+Static drop, sign-off run of run h3             0.48% on ``VDD`` (7.61 mV), 0.46% on ``VSS``
+                                                (7.39 mV), straps fed at their ends only
+Share left to the chip top (run h3)             2.52% per rail
 ==============================================  =============================================
 
 The drops add across the levels, so the top's share is the 3% limit less
