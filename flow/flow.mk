@@ -230,7 +230,8 @@ power-sources:
 	SOURCES_DB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES_OUT=$(PROJECT_ROOT)/signoff/power_sources.toml \
 	    openroad -exit -no_init -no_splash $(PROJECT_ROOT)/scripts/power_sources.tcl
 
-# Layer resistance and capacitance for the flow's estimates, fitted to the
+# Layer resistance and capacitance for the post-route ECO and the probes
+# (LAYER_RC_TCL), fitted to the
 # kit's maximum extraction of a routed run (flow/layer_rc.tcl, generated;
 # scripts/layer_rc.tcl writes the per-net table, scripts/layer_rc_fit.py
 # fits it). Regenerate after a change of the grid or the layer use.

@@ -33,7 +33,8 @@ source [file join [file dirname [info script]] pre_global_route.tcl]
 # pass database, 10% took the overflow from 496 to 434 and the clock trunk
 # nets off their detours (clk_core_trunk_47: 4,906 um of guides for 942 um
 # between its pins, then no longer detoured), and the estimated hold at ss
-# from -0.589 to -0.015 ns (runs/layer_rc.rst section 5).
+# from -0.589 to -0.015 ns (runs/layer_rc.rst section 5; that probe took
+# its slack on the fitted values, the flow takes it on the platform's).
 set route_args [list -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/[expr {$pass eq "route" ? "congestion.rpt" : "congestion_$pass.rpt"}]]
 if {$::env(GRT_CRITICAL_NETS) > 0} {
