@@ -231,10 +231,10 @@ power-sources:
 	    openroad -exit -no_init -no_splash $(PROJECT_ROOT)/scripts/power_sources.tcl
 
 # Layer resistance and capacitance for the post-route ECO and the probes
-# (LAYER_RC_TCL), fitted to the
-# kit's maximum extraction of a routed run (flow/layer_rc.tcl, generated;
-# scripts/layer_rc.tcl writes the per-net table, scripts/layer_rc_fit.py
-# fits it). Regenerate after a change of the grid or the layer use.
+# (LAYER_RC_TCL), fitted to the kit's maximum extraction of a routed run
+# (flow/layer_rc.tcl, generated; scripts/layer_rc.tcl writes the per-net
+# table, scripts/layer_rc_fit.py fits it). Regenerate after a change of the
+# grid or the layer use.
 LAYER_RC_INPUT ?= 6_final.odb
 LAYER_RC_CSV   ?= $(FLOW_REPORTS)/layer_rc.csv
 
