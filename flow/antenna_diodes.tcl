@@ -32,7 +32,7 @@ proc antenna_pins {report_file} {
     return $pins
 }
 
-proc insert_antenna_diodes {report_file master_name} {
+proc insert_antenna_diodes {report_file master_name {prefix antenna_diode_} {reach_um 0}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
@@ -49,7 +49,7 @@ proc insert_antenna_diodes {report_file master_name} {
             error "antenna_diodes: '$pin_name' on '$net_name' not in the database"
         }
         set sink [$iterm getInst]
-        set name "antenna_diode_$count"
+        set name "$prefix$count"
         incr count
         set diode [odb::dbInst_create $block $master $name]
         [$diode findITerm DIODE] connect $net
@@ -60,7 +60,7 @@ proc insert_antenna_diodes {report_file master_name} {
     }
 
     global_connect
-    legalize_edited $names
+    legalize_edited $names $reach_um
     puts "antenna_diodes: [llength $names] diodes at [dict size $pins] pins"
     return [llength $names]
 }

@@ -189,3 +189,23 @@ if {$corner_density < 100} {
         [expr {[[$corner getBBox] xMax] / double($dbu)}] [expr {[[$corner getBBox] yMax] / double($dbu)}] $corner_density]
 }
 
+
+# ---------------------------------------------------------------- segment buffer's west pocket
+# The four correlator rows pack into the pocket between the core's west and
+# south edges and the segment buffer: 66 to 107% cell area in 50 um squares
+# after the global route of run h3, where the repair pass then found no free
+# site near its edits. A partial blockage caps the cell density there for
+# global placement (removed before legalization like the others).
+set pocket_density $::env(SEGBUF_WEST_MAX_DENSITY)
+if {$pocket_density < 100} {
+    set row  [lindex [$block getRows] 0]
+    set site [[$row getSite] getWidth]
+    set rows [[$row getSite] getHeight]
+    set segbuf [dict get $macros u_segbuf]
+    set pocket [blockage [$core xMin] [$core yMin] \
+        [expr {[$segbuf xMin] - $halo}] [expr {[$segbuf yMax] + $halo}]]
+    $pocket setMaxDensity $pocket_density
+    puts [format "blockages: segment buffer's west pocket %.1f %.1f %.1f %.1f um, density %s%%" \
+        [expr {[[$pocket getBBox] xMin] / double($dbu)}] [expr {[[$pocket getBBox] yMin] / double($dbu)}] \
+        [expr {[[$pocket getBBox] xMax] / double($dbu)}] [expr {[[$pocket getBBox] yMax] / double($dbu)}] $pocket_density]
+}

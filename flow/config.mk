@@ -99,6 +99,14 @@ export CHANNEL_MAX_DENSITY ?= 40
 export BITBUF_CORNER_MAX_DENSITY ?= 40
 export BITBUF_CORNER_UM          ?= 80
 
+# Largest cell density in the pocket between the core's west and south edges
+# and the segment buffer, in percent (100: no cap), where the correlator
+# rows packed to 59-95% of its 50 um squares after placement on run h3
+# (flow/blockages.tcl). At 65 (run s65) they held 42-66%, the global route's
+# wire fell by 5% and the repair pass moved no edited cell more than 124 um;
+# at 80 (run s80) 52-79%, wire -2%, 416 um (runs/segbuf_pocket.rst).
+export SEGBUF_WEST_MAX_DENSITY ?= 65
+
 # ORFS runs the macro placer even when every macro is placed and locked. It
 # then only reports the locked macros, provided it sees no blockage and no
 # halo of its own, so flow/blockages.tcl runs at the tap step.

@@ -141,6 +141,28 @@ foreach net [$block getNets] {
 
 log_cmd global_route -start_incremental
 
+# ---------------------------------------------------------------- diodes
+# A diode goes beside every pin that breaks an antenna rule on the routed
+# original's wires (flow/antenna_diodes.tcl), ahead of the detailed route
+# below, which routes the design again from the same guides. An antenna
+# round after the route would cost a whole detailed route more.
+proc diode_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+            incr count
+        }
+    }
+    return $count
+}
+set diodes_start [diode_count]
+set reach $::env(ECO_LEGALIZE_REACH_UM)
+if {$::env(ECO_DIODES) && [dict get $before antennas] > 0} {
+    source [file join [file dirname [info script]] antenna_diodes.tcl]
+    insert_antenna_diodes $reports/eco_antennas_before.log sky130_fd_sc_hd__diode_2 eco_antenna_diode_ $reach
+}
+set diodes_routed [expr {[diode_count] - $diodes_start}]
+
 repair_design_helper
 log_figures "eco: repair_design" [figures]
 
@@ -167,7 +189,10 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, $resized resized"
 
 # ---------------------------------------------------------------- legalization
-legalize_edited [dict keys $changed]
+# Every signal wire is routed again below, so the neighbours of the edited
+# cells within ECO_LEGALIZE_REACH_UM may move too; a moved cell's nets are
+# routed again like those of an edited one.
+legalize_edited [dict keys $changed] $reach
 
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -230,16 +255,6 @@ if {[info exists ::env(ECO_DRT_END_ITER)] && $::env(ECO_DRT_END_ITER) ne ""} {
 
 log_cmd detailed_route {*}$route_args
 
-proc diode_count {} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-            incr count
-        }
-    }
-    return $count
-}
-
 set rounds $::env(ECO_ANTENNA_ROUNDS)
 set diodes_before [diode_count]
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -282,7 +297,8 @@ puts $report [format "%-38s %12d %12d" "Antenna violations (nets)" [dict get $be
 puts $report ""
 puts $report [format "%-38s %12d" "Cells added by repair" $added]
 puts $report [format "%-38s %12d" "Cells resized by repair" $resized]
-puts $report [format "%-38s %12d" "Antenna diodes added" $diodes]
+puts $report [format "%-38s %12d" "Antenna diodes before the route" $diodes_routed]
+puts $report [format "%-38s %12d" "Antenna diodes of the rounds after" $diodes]
 puts $report [format "%-38s %12d" "Changed nets (new global route)" $changed_nets]
 puts $report [format "%-38s %12d" "Signal nets routed again in detail" $cleared]
 puts $report [format "%-38s %12s" "Detailed-route iteration cap" \

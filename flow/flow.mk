@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     SRAM_VIEW_DIR=$(SRAM_VIEW_DIR) \
     RTL_FILES="$(addprefix $(PROJECT_ROOT)/,$(rtl_files))"
 
-.PHONY: sram-views synth floorplan gpl place place-repair cts final grt-own grt-probe routed-figures cts-clock-own route-own clock-eco-own eco-own final-own gds-own layer-rc flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed placement-image ci-flow power-sources
+.PHONY: sram-views synth floorplan gpl place place-repair cts final grt-own grt-probe routed-figures cts-clock-own route-own clock-eco-own eco-own final-own gds-own layer-rc flow-redo flow-clean check-floorplan check-floorplan-fault check-constraints check-constraints-fault report-placed density-map placement-image ci-flow power-sources
 
 # ---------------------------------------------------------------- SRAM views
 $(SRAM_VIEW_DIR)/.done: $(FLOW_DIR)/sram_views.tcl
@@ -106,6 +106,11 @@ GRT_JUMPERS ?= 1
 GRT_SLEW_MARGIN ?= 0
 GRT_CAP_MARGIN  ?= 0
 
+# Side in um of the squares round each cell that the repair pass added or
+# resized, whose cells its legalization may move too (flow/route_edit.tcl);
+# 0 moves the edited cells alone
+GRT_LEGALIZE_REACH_UM ?= 20
+
 GRT_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/global_route.tcl \
     MIN_CLK_ROUTING_LAYER=$(GRT_MIN_CLK_LAYER) GRT_ANTENNA_REPAIR=$(GRT_ANTENNA_REPAIR) GRT_JUMPERS=$(GRT_JUMPERS) \
     GRT_CONGESTION_ITERATIONS=$(GRT_CONGESTION_ITERATIONS) GRT_CRITICAL_NETS=$(GRT_CRITICAL_NETS)
@@ -119,7 +124,7 @@ grt-own:
 	    $(FLOW_REPORTS)/grt_repair.rpt $(FLOW_REPORTS)/clock_eco_grt.rpt
 ifeq ($(GRT_REPAIR),1)
 	$(GRT_RUN) RUN_LOG_NAME_STEM=5_1_grt_repair GRT_PASS=repair GRT_INPUT=4_cts.odb \
-	    SLEW_MARGIN=$(GRT_SLEW_MARGIN) CAP_MARGIN=$(GRT_CAP_MARGIN)
+	    SLEW_MARGIN=$(GRT_SLEW_MARGIN) CAP_MARGIN=$(GRT_CAP_MARGIN) GRT_LEGALIZE_REACH_UM=$(GRT_LEGALIZE_REACH_UM)
 	test -f $(FLOW_RESULTS)/4_cts_repaired.odb
 endif
 ifeq ($(GRT_REPAIR)$(GRT_CLOCK),11)
@@ -182,12 +187,17 @@ route-own: grt-own
 # is a full detailed route again, so none by default.
 ECO_DRT_END_ITER   ?=
 ECO_ANTENNA_ROUNDS ?= 0
+# Diodes at the routed original's antenna-violating pins before the ECO's
+# detailed route, and the reach of its legalization (flow/eco.tcl)
+ECO_DIODES            ?= 1
+ECO_LEGALIZE_REACH_UM ?= 20
 
 eco-own:
 	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	rm -f $(FLOW_REPORTS)/eco.rpt
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
-	    ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
+	    ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	    ECO_DIODES=$(ECO_DIODES) ECO_LEGALIZE_REACH_UM=$(ECO_LEGALIZE_REACH_UM)
 	test -f $(FLOW_REPORTS)/eco.rpt
 
 # Figures of 5_route.odb alone (flow/eco.tcl with ECO_REPORT_ONLY=1): setup,
@@ -323,6 +333,16 @@ report-placed:
 	PROJECT_ROOT=$(PROJECT_ROOT) REPORT_DB=$(CHECK_PLACED) REPORT_MODE=$(REPORT_MODE) REPORT_LIBS="$(FAST_LIBS)" \
 	    $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/report_placed_timing.tcl > $(FLOW_REPORTS)/placed_$(REPORT_MODE)_ff.txt 2>&1
 	grep -h "^summary\|^worst\|^tns\|^sram" $(FLOW_REPORTS)/placed_$(REPORT_MODE)_ss.txt $(FLOW_REPORTS)/placed_$(REPORT_MODE)_ff.txt
+
+# Standard-cell density in squares of DENSITY_SQUARE_UM of one stage's
+# database (scripts/density_map.tcl), written to the run's reports
+DENSITY_STAGE     ?= 3_place
+DENSITY_SQUARE_UM ?= 50
+density-map:
+	mkdir -p $(FLOW_REPORTS)
+	DENSITY_DB=$(FLOW_RESULTS)/$(DENSITY_STAGE).odb DENSITY_OUT=$(FLOW_REPORTS)/density_$(DENSITY_STAGE).txt \
+	    DENSITY_SQUARE_UM=$(DENSITY_SQUARE_UM) $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/density_map.tcl
+	test -s $(FLOW_REPORTS)/density_$(DENSITY_STAGE).txt
 
 placement-image:
 	mkdir -p $(FLOW_REPORTS)

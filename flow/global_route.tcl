@@ -66,15 +66,16 @@ if {$pass eq "repair"} {
     set after [figures]
     log_figures "grt_repair: timing" $after
 
-    # Only the added and resized cells are legalized; every other cell is
-    # locked. A legalization of the whole placement after the repair of run
-    # h1 (1,817 resized, 686 buffers) pushed 654 cells of the full
-    # south-west corner by 100 um or more and raised the half-perimeter
-    # wire by 7%, and the next pass overflowed by 16,747
-    # (runs/layer_rc.rst section 6).
+    # Only the added and resized cells and their neighbours within
+    # GRT_LEGALIZE_REACH_UM are legalized; every other cell is locked. A
+    # legalization of the whole placement after the repair of run h1 (1,817
+    # resized, 686 buffers) pushed 654 cells of the full south-west corner by
+    # 100 um or more and raised the half-perimeter wire by 7%, and the next
+    # pass overflowed by 16,747 (runs/layer_rc.rst section 6); the edited
+    # cells alone (run h3) were placed up to 622 um away.
     set edited [edited_cells $snapshot]
     puts "grt_repair: [llength $edited] cells added or resized"
-    legalize_edited $edited
+    legalize_edited $edited $::env(GRT_LEGALIZE_REACH_UM)
 
     set report [open $::env(REPORTS_DIR)/grt_repair.rpt w]
     puts $report "Repair on the wires of the first global route (after: the repair's own estimate)"

@@ -4,20 +4,53 @@
 
 # ---------------------------------------------------------------- legalization
 # Every other placed cell is locked, so the legalizer moves only the edited
-# cells and the routed neighbours keep their wires.
-proc legalize_edited {names} {
+# cells and the routed neighbours keep their wires. With a reach in um (the
+# repair pass at global route, where no cell has wires yet), the cells in
+# the same or a neighbouring square of that side as an edited cell may move
+# too, so that the edited cells take the free sites of their neighbourhood:
+# in the full south-west corner of run h3 the edited cells alone found none
+# and were placed up to 622 um away (runs/layer_rc.rst section 9).
+proc legalize_edited {names {reach_um 0}} {
     set block [ord::get_db_block]
     set edited {}
     foreach name $names {
         dict set edited $name 1
     }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $edited [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+    set near {}
+    if {$reach_um > 0} {
+        set side [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+        foreach name $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set col [expr {$x / $side}]
+            set row [expr {$y / $side}]
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    dict set near [expr {$col + $dx}],[expr {$row + $dy}] 1
+                }
+            }
         }
     }
+    set locked {}
+    set freed 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $edited [$inst getName]]} {
+            continue
+        }
+        if {$reach_um > 0} {
+            lassign [$inst getLocation] x y
+            if {[dict exists $near [expr {$x / $side}],[expr {$y / $side}]]} {
+                incr freed
+                continue
+            }
+        }
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    puts "legalize_edited: [dict size $edited] edited cells, $freed neighbours within ${reach_um} um free to move, [llength $locked] locked"
     log_cmd detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
     foreach inst $locked {
         $inst setPlacementStatus PLACED

@@ -1,0 +1,84 @@
+Segment buffer's west pocket: density cap and the repair's legalization
+=======================================================================
+
+Runs ``s80`` and ``s65`` (flow at this record's commit, frozen outline,
+8 threads to the global route, 7 each side by side) against ``h3``
+(``runs/layer_rc.rst`` section 9). Density figures are standard-cell area
+over row area in 50 um squares (``make density-map``,
+``scripts/density_map.tcl``; cells binned by their centres, so a square
+beside a full one can read over 100%) of the placed database (``3_place``)
+or of the global route's (``5_1_grt``); "pocket" is the 10 x 8 squares
+(x 0-500 um, y 0-400 um) between the core's west and south edges and the
+segment buffer, "west squares" those of x under 1,000 um with over
+1,500 um2 of rows.
+
+1. Cause
+--------
+
+On ``h3`` the four correlator rows (``g_rep[0..3].u_row``, about
+40,000 um2 of cells each) packed into the pocket between the core's west
+and south edges and the segment buffer (x 10-489 um, y 11-430 um): all of
+rows 1 and 2 and 71-78% of rows 0 and 3 lie there. Global placement
+converged with its overflow left against the two core edges and the macro,
+so the pocket's squares held 59-95% after legalization (mean 80%) and
+66-107% after the global route (mean 89%), against a placement target
+of 0.68. The repair pass then found no free site near its edited cells:
+with every other cell locked, the legalizer placed them up to 622 um away
+(40,683 um in all), and the routed design lost 6.2 ns of setup and most of
+its 6,535 slew pins in ``g_rep[1].u_row``.
+
+2. Fixes
+--------
+
+Two changes, both judged at placement and global route:
+
+* ``flow/blockages.tcl``: a partial blockage over the pocket caps its cell
+  density for global placement (``SEGBUF_WEST_MAX_DENSITY``), removed
+  before legalization like the channel caps. The placer takes the cap as
+  that share of the pocket's area being free (white space 1,298,138 um2
+  on ``h3``, 1,258,701 at 80, 1,229,241 at 65).
+* ``flow/route_edit.tcl`` (``legalize_edited``): the repair pass at global
+  route lets the cells in the same or a neighbouring 20 um square as an
+  edited cell move with it (``GRT_LEGALIZE_REACH_UM``), so that the edits
+  take the free sites of their neighbourhood. No cell has detailed wires
+  at that stage. The post-route ECO does the same (``ECO_LEGALIZE_REACH_UM``),
+  since it routes every signal net again from its guides.
+
+3. Figures
+----------
+
+==========================================  =============  =============  =============
+Figure                                      ``h3``         ``s80``        ``s65``
+==========================================  =============  =============  =============
+Pocket cap                                  none           80%            65%
+Placement target density (GPL-0023)         0.68           0.70           0.71
+Pocket after legalization, min/mean/max    59/80/95%      52/68/79%      42/56/66%
+West squares over 85% / 95%, placed         30 / 0         11 / 1         13 / 2
+Pocket after global route, min/mean/max    66/89/107%     58/75/89%      42/61/76%
+West squares over 85% / 95%, global route   102 / 25       60 / 11        61 / 16
+Repair pass: setup before, ss               -1.864 ns      -1.290 ns      -0.972 ns
+Repair pass: setup / hold after, ss         -0.149 /       +0.014 /       +0.048 /
+                                            +0.248 ns      +0.235 ns      +0.174 ns
+Repair pass: hold after, ff                 +0.023 ns      +0.021 ns      +0.023 ns
+Repair pass: slew / cap pins after          34 / --        25 / 2         49 / 3
+Cells added or resized                      1,105          881            847
+Neighbours free to move                     none           70,181         68,503
+Legalization: total / largest move          40,683 /       17,306 /       15,531 /
+                                            622 um         416 um         124 um
+Overflow: repair / diode / last pass        438/580/533    548/621/613    489/433/537
+Wire of the last pass                       6.79 m         6.64 m         6.48 m
+Antenna nets on the last pass (GRT-0012)    --             226            264
+==========================================  =============  =============  =============
+
+The overflow of ``h3``'s pocket (96 of the 290 overflow units that its
+congestion report places by region) is gone on both; what is left lies at
+the bit buffer's north face (x 200-400 um, y 1,000-1,200 um: 110 of 224 on
+``s80``, 66 of 128 on ``s65``), as on every earlier run. With the cap at
+65% the cells that leave the pocket crowd the band just north of it,
+between the pocket and the bit buffer (x 0-500 um, y 450-600 um: 72-106%
+after the global route, against 51-103% on ``s80`` and 41-98% on ``h3``);
+but ``s65`` has 5% less wire,
+the smaller overflow in its congestion report and no edited cell moved
+further than 124 um, and its estimate before repair is the best of the
+three. ``s65`` is taken to the detailed route and 65% is the flow's
+default.
