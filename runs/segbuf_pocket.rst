@@ -82,3 +82,30 @@ the smaller overflow in its congestion report and no edited cell moved
 further than 124 um, and its estimate before repair is the best of the
 three. ``s65`` is taken to the detailed route and 65% is the flow's
 default.
+
+4. Detailed route of ``s65``
+----------------------------
+
+``s65``'s last global-route database, routed at 14 threads with no
+iteration cap: 105,163 violations after iteration 0 (``h3``: 105,149),
+24,303 after 3 (22,280), 739 after 8 (1,108), 39 after 12 to 15 and 0 after
+iteration 21, in 69 minutes (``h3``: 19 iterations, 81 minutes). Wire
+4.86 m, 778,779 vias.
+
+Its extraction by the post-route ECO stage (OpenRCX with the kit's rules,
+maximum at ss and minimum at ff, as sign-off extracts; on ``h3`` the same
+figures equalled sign-off's: setup -6.176 ns, hold +0.040 / -0.064 ns,
+6,554 slew pins against sign-off's 6,535):
+
+====================================  ================  ================
+Figure, routed, before any repair     ``h3``            ``s65``
+====================================  ================  ================
+Setup at ss (TNS)                     -6.176 (-176.2)   -1.060 (-18.3)
+Hold at ss / ff                       +0.040 / -0.064   -0.093 / -0.044
+Slew pins at ss / capacitance pins    6,554 / 50        6,209 / 18
+Antenna nets (pins)                   --                399 (552)
+====================================  ================  ================
+
+The setup loss in the corner is gone; the slew pins stay, since they follow
+the gap between the flow's estimate and the extraction (``runs/layer_rc.rst``
+section 1), which the repair before the route does not see.
