@@ -175,8 +175,6 @@ cts-clock-own:
 route-own: grt-own
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The post-route stages below are not part of final-own.
-#
 # Post-route repair of slew, capacitance, setup and hold on 5_route.odb by
 # flow/eco.tcl, on the kit's extraction of the routed wires; it keeps the
 # routed original as 5_route_pre_eco.odb and writes eco.rpt. The changed
@@ -220,7 +218,14 @@ clock-eco-own:
 	    CLOCK_ECO_STAGE=route CLOCK_ECO_RCX_RULES=$(CLOCK_ECO_RCX_RULES) $(GRT_STAGE_ENV)
 	test -f $(FLOW_REPORTS)/clock_eco.rpt
 
+# FLOW_ECO=1 runs the post-route ECO (eco-own) between the detailed route
+# and the finish stage, as the sign-off build of run s65 did
+FLOW_ECO ?= 1
+
 final-own: route-own
+ifeq ($(FLOW_ECO),1)
+	$(MAKE) --no-print-directory eco-own
+endif
 	$(ORFS) SKIP_REPORT_METRICS=1 do-finish
 	$(MAKE) --no-print-directory gds-own
 
