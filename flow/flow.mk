@@ -219,8 +219,11 @@ clock-eco-own:
 	test -f $(FLOW_REPORTS)/clock_eco.rpt
 
 # FLOW_ECO=1 runs the post-route ECO (eco-own) between the detailed route
-# and the finish stage, as the sign-off build of run s65 did
-FLOW_ECO ?= 1
+# and the finish stage. Off by default: on run s65 the ECO's detailed route
+# fell only to 13,927 violations after nine iterations (91 minutes), where
+# the first route had 739 after nine and none after 22, and it was stopped
+# (runs/segbuf_pocket.rst section 5).
+FLOW_ECO ?= 0
 
 final-own: route-own
 ifeq ($(FLOW_ECO),1)

@@ -109,3 +109,54 @@ Antenna nets (pins)                   --                399 (552)
 The setup loss in the corner is gone; the slew pins stay, since they follow
 the gap between the flow's estimate and the extraction (``runs/layer_rc.rst``
 section 1), which the repair before the route does not see.
+
+5. Post-route ECO of ``s65``: repaired, its detailed route stopped
+------------------------------------------------------------------
+
+``make eco-own`` on ``s65``'s route at 14 threads (``flow/eco.tcl`` of this
+record's commit, with two changes since ``qe``: diodes at the routed
+original's 552 antenna-violating pins (399 nets) ahead of the route, and
+the edits' neighbours within 20 um free to move in both legalizations).
+Its repair, on the extraction (maximum rules at ss, minimum at ff):
+
+==================  ==========  ========  ==========  =====  ===  ======
+Step                Setup ss    TNS ss    Hold ss/ff  Slew   Cap  Cells
+==================  ==========  ========  ==========  =====  ===  ======
+routed              -1.060      -18.250   -0.093 /    6,209  18   95,247
+                                          -0.044
+diodes (552)        --          --        --          --     --   --
+repair_design       -0.912      -3.768    same        210    15   95,522
+repair_timing setup +0.039      0         same        222    15   95,524
+repair_timing hold  +0.039      0         +0.115 /    222    15   95,558
+                                          +0.022
+==================  ==========  ========  ==========  =====  ===  ======
+
+863 cells added and 602 resized (diodes counted in neither figure); the
+diodes' legalization moved cells by 4,522 um in all (largest 435 um), the
+repair's by 21,984 um (largest 216 um). 7,431 nets changed and were routed
+again by the incremental global route, against 2,510 on ``qe``.
+
+The detailed route from the guides did not converge in time:
+
+=========  =================  =================
+Iteration  ECO route          first route
+=========  =================  =================
+0          162,099            105,163
+1          122,294            74,641
+2          114,460            71,845
+3          53,418             24,303
+4          29,411             8,991
+5          21,424             3,941
+6          16,902             2,224
+7          13,927             1,243
+=========  =================  =================
+
+Each iteration took 10 to 15 minutes; after 91 minutes it fell by 18% an
+iteration and was stopped, and the routed original (``5_route.odb``, which
+the stage replaces only at its end) went to finish and sign-off. ``qe``,
+with a third as many changed nets and no diodes, had started within 11% of
+its first route. The likely cause is the incremental global route, which
+lays three times as many changed nets over the finished route's congestion
+without rip-up; a full global route of the edited placement, as the first
+route had, and a smaller legalization reach in the ECO are the next trial.
+The flow keeps the stage out of the release build (``FLOW_ECO=0``).
