@@ -131,7 +131,7 @@ repair_timing hold  +0.039      0         +0.115 /    222    15   95,558
                                           +0.022
 ==================  ==========  ========  ==========  =====  ===  ======
 
-863 cells added and 602 resized (diodes counted in neither figure); the
+863 cells added (552 diodes, 311 repair buffers) and 602 resized; the
 diodes' legalization moved cells by 4,522 um in all (largest 435 um), the
 repair's by 21,984 um (largest 216 um). 7,431 nets changed and were routed
 again by the incremental global route, against 2,510 on ``qe``.
