@@ -244,6 +244,41 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed_nets changed nets; wires of all $cleared routed signal nets removed"
 
+# With ECO_GLOBAL_ROUTE=full every net gets a new global route, with the
+# rounds and critical-net share of the flow's last pass, in place of the
+# incremental pass's guides for the changed nets alone. On s65 the
+# incremental pass laid 7,431 changed nets over the finished route's
+# congestion, and the detailed route then fell only to 13,927 violations
+# after eight iterations (runs/segbuf_pocket.rst section 5).
+# ECO_PROBE_GRT=1 stops after this global route and writes no database,
+# to judge the edits at global route.
+if {$::env(ECO_GLOBAL_ROUTE) eq "full"} {
+    set grt_args [list -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -verbose \
+        -congestion_report_file $reports/congestion_eco_full.rpt]
+    if {$::env(GRT_CRITICAL_NETS) > 0} {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        log_cmd estimate_parasitics -placement
+        lappend grt_args -critical_nets_percentage $::env(GRT_CRITICAL_NETS)
+    }
+    log_cmd pin_access
+    log_cmd global_route {*}$grt_args
+    puts "eco: full global route of the edited design"
+} elseif {$::env(ECO_GLOBAL_ROUTE) ne "incremental"} {
+    puts "eco: ECO_GLOBAL_ROUTE is '$::env(ECO_GLOBAL_ROUTE)', not incremental or full"
+    exit 1
+}
+if {[info exists ::env(ECO_PROBE_GRT)] && $::env(ECO_PROBE_GRT) eq "1"} {
+    set report [open $reports/eco_probe.rpt w]
+    puts $report "ECO probe of [file tail $original]: global route $::env(ECO_GLOBAL_ROUTE) (overflow in the log)"
+    puts $report [format "%-38s %12d" "Cells added by repair" $added]
+    puts $report [format "%-38s %12d" "Cells resized by repair" $resized]
+    puts $report [format "%-38s %12d" "Antenna diodes before the route" $diodes_routed]
+    puts $report [format "%-38s %12d" "Changed nets" $changed_nets]
+    close $report
+    puts "eco: probe ends after the global route; no database written"
+    exit 0
+}
+
 # ============================================================================
 # Detailed route and antennas
 # ============================================================================

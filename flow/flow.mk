@@ -189,14 +189,20 @@ ECO_ANTENNA_ROUNDS ?= 0
 # detailed route, and the reach of its legalization (flow/eco.tcl)
 ECO_DIODES            ?= 1
 ECO_LEGALIZE_REACH_UM ?= 20
+# incremental: new guides for the changed nets only; full: a global route of
+# every net (flow/eco.tcl). ECO_PROBE_GRT=1 stops after it.
+ECO_GLOBAL_ROUTE      ?= incremental
+ECO_PROBE_GRT         ?= 0
 
 eco-own:
 	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	rm -f $(FLOW_REPORTS)/eco.rpt
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	rm -f $(FLOW_REPORTS)/eco.rpt $(FLOW_REPORTS)/eco_probe.rpt
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco$(if $(filter 1,$(ECO_PROBE_GRT)),_probe_$(ECO_GLOBAL_ROUTE)) \
 	    ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-	    ECO_DIODES=$(ECO_DIODES) ECO_LEGALIZE_REACH_UM=$(ECO_LEGALIZE_REACH_UM)
-	test -f $(FLOW_REPORTS)/eco.rpt
+	    ECO_DIODES=$(ECO_DIODES) ECO_LEGALIZE_REACH_UM=$(ECO_LEGALIZE_REACH_UM) \
+	    ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE) ECO_PROBE_GRT=$(ECO_PROBE_GRT) \
+	    GRT_CONGESTION_ITERATIONS=$(GRT_CONGESTION_ITERATIONS) GRT_CRITICAL_NETS=$(GRT_CRITICAL_NETS)
+	test -f $(FLOW_REPORTS)/$(if $(filter 1,$(ECO_PROBE_GRT)),eco_probe.rpt,eco.rpt)
 
 # Figures of 5_route.odb alone (flow/eco.tcl with ECO_REPORT_ONLY=1): setup,
 # hold, slew and capacitance at both corners on extracted wires, and the

@@ -131,7 +131,7 @@ repair_timing hold  +0.039      0         +0.115 /    222    15   95,558
                                           +0.022
 ==================  ==========  ========  ==========  =====  ===  ======
 
-863 cells added (552 diodes, 311 repair buffers) and 602 resized; the
+863 cells added (552 diodes, 311 repair cells) and 602 resized; the
 diodes' legalization moved cells by 4,522 um in all (largest 435 um), the
 repair's by 21,984 um (largest 216 um). 7,431 nets changed and were routed
 again by the incremental global route, against 2,510 on ``qe``.
@@ -160,3 +160,33 @@ lays three times as many changed nets over the finished route's congestion
 without rip-up; a full global route of the edited placement, as the first
 route had, and a smaller legalization reach in the ECO are the next trial.
 The flow keeps the stage out of the release build (``FLOW_ECO=0``).
+
+6. ECO probes: a full global route of the edited design
+-------------------------------------------------------
+
+``flow/eco.tcl`` can now give every net a new global route after the
+edits, with the rounds and critical-net share of the flow's last pass
+(``ECO_GLOBAL_ROUTE=full``), and stop there (``ECO_PROBE_GRT=1``, which
+writes ``eco_probe.rpt`` and no database). Two probes on copies of
+``s65``'s route, 4 and 3 threads:
+
+======================================  ===========  ===========  ===========
+Figure                                  ``s65f``     ``s65i``     first route
+======================================  ===========  ===========  ===========
+Diodes before the route                 552          none         --
+Legalization reach                      20 um        none         --
+Cells added / resized                   863 / 602    305 / 600    --
+Changed nets                            7,431        2,324        --
+Setup / hold ss / hold ff after repair  +0.039 /     +0.015 /     --
+                                        +0.115 /     +0.115 /
+                                        +0.022 ns    +0.022 ns
+Slew pins after repair                  222          206          --
+Overflow of the full global route       633          674          537
+Wire of the global route (demand)       688,037      685,145      683,283
+======================================  ===========  ===========  ===========
+
+Both full global routes stay near the first route's last pass, from which
+the detailed route converged in 22 iterations; the incremental pass gives
+no overflow figure to set beside them. The run with the full global route
+and detailed route (``make eco-own ECO_GLOBAL_ROUTE=full`` on ``s65f``) was
+started after these probes; its result is in section 7 if it ended.
