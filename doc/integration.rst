@@ -265,6 +265,10 @@ Share left to the chip top (run q108c)          2.41% per rail
 Static drop, sign-off run of run h3             0.48% on ``VDD`` (7.61 mV), 0.46% on ``VSS``
                                                 (7.39 mV), straps fed at their ends only
 Share left to the chip top (run h3)             2.52% per rail
+Block power, sign-off run of run s65            164.4 mW at ss, 82 mW of it in the macros
+Static drop, sign-off run of run s65            0.49% on ``VDD`` (7.80 mV), 0.45% on ``VSS``
+                                                (7.13 mV), straps fed at their ends only
+Share left to the chip top (run s65)            2.51% per rail
 ==============================================  =============================================
 
 The drops add across the levels, so the top's share is the 3% limit less

@@ -84,13 +84,17 @@ h3         a9b9fc3   global rt.  -0.149 ns  -0.1      +0.25/+0.02  533       -- 
 h3         a9b9fc3   routed      -6.176 ns  -176.2    +0.04/-0.06  533       0      0.946 mm2   layer_rc.rst
 s80        a9b9fc3   global rt.  +0.014 ns  0         +0.24/+0.02  613       --     --          segbuf_pocket.rst
 s65        a9b9fc3   global rt.  +0.048 ns  0         +0.17/+0.02  537       --     --          segbuf_pocket.rst
+s65        a9b9fc3   routed      -1.060 ns  -18.3     -0.09/-0.04  537       0      0.937 mm2   segbuf_pocket.rst
+s65 ECO    a9b9fc3   det. route  --         --        --           537       13,927 --          segbuf_pocket.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
 Runs ``fz``, ``h1``, ``h3``, ``s80`` and ``s65`` are on the frozen outline; their global-route
 rows give the repair pass's own estimate after repair, and the overflow of
 the last pass (``h3``, ``s80``, ``s65``) or of the diode pass where the run was stopped
 before its last pass (``fz``, ``h1``; the second ``h1`` row with the
-edited-cells legalization). The routed ``h3`` row gives its sign-off figures (hold at ss and ff). ``h2`` stopped in the tree stage's
+edited-cells legalization). The routed ``h3`` and ``s65`` rows give their sign-off figures (hold at
+ss and ff); the ``s65 ECO`` row is the post-route ECO's detailed route,
+stopped after eight iterations. ``h2`` stopped in the tree stage's
 legalization (``DPL-0036``).
 
 WNS of the global-route rows is the placed figure of the same run; for p1

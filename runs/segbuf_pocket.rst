@@ -189,4 +189,51 @@ Both full global routes stay near the first route's last pass, from which
 the detailed route converged in 22 iterations; the incremental pass gives
 no overflow figure to set beside them. The run with the full global route
 and detailed route (``make eco-own ECO_GLOBAL_ROUTE=full`` on ``s65f``) was
-started after these probes; its result is in section 7 if it ended.
+started after these probes (12 threads); its first iteration ended at
+107,619 violations, against 105,163 for the first route and 162,099 for the
+incremental ECO route. It was ended with the session before it converged,
+so its result is not known.
+
+7. Sign-off of ``s65``'s first route
+------------------------------------
+
+``s65``'s routed original (no ECO), fill and GDS, then
+``SIGNOFF_BUILD=0 SIGNOFF_RECORD=1 FLOW_VARIANT=s65 make signoff``
+(``runs/signoff.csv``): SIGNOFF FAIL with 25 checks passed; failed
+antenna, slack, clocks and electrical, as on ``h3``. Own checks: all pass
+but ``macro_routes`` (overflow 537) and ``clocks``. Routed picture:
+``runs/s65_route.png``.
+
+==================================  ================  ================
+Figure                              ``h3``            ``s65``
+==================================  ================  ================
+Setup at ss (endpoints, TNS)        -6.176 ns (170,   -1.060 ns (60,
+                                    -176.2)           -18.25)
+Hold at ss / tt / ff                +0.040 / -0.063   -0.093 / -0.097
+                                    / -0.064 ns       / -0.044 ns
+Port-register skew at ss            0.363 ns          0.797 ns
+Clock-pin slew at tt                180 ps (34 pins)  129 ps (passes)
+Skew at ss / ff                     0.660 / 0.356 ns  0.975 / 0.525 ns
+Insertion at ss, min / max          2.996 / 3.656 ns  2.763 / 3.737 ns
+Offsets within 0.15 ns, ss / ff     17 / 18 of 18     13 / 15 of 18
+Slew pins at ss / tt / ff           6,535 / 362 / 76  6,184 / 48 / 12
+Capacitance pins at ss              50                18
+Antenna nets                        392               399
+IR drop, VDD                        0.48%             0.49%
+Wire                                --                4.86 m
+==================================  ================  ================
+
+Setup, the clock-pin slew and the slew at tt and ff follow the pocket's
+room. The worst setup path now runs from the time base to the loop unit
+(``u_time_base.cur_slot[0]`` to ``u_loop/carr_error[18]``). Hold at ss and
+tt misses into the segment buffer's write data
+(``u_seg_writer.mem_wdata[3]`` to ``din0[3]``, an estimate on the
+typical-only SRAM view), and at ff on a scan path between two channels. The
+clock tree lost ground: the registers within 0.2 ns of the latest arrival
+at ss are now mostly in ``u_doppler`` (268; on ``h3`` the channels 0 and 1,
+261), the earliest still in the correlator rows, and the SRAM offsets of
+the bit buffer's clk1, the segment buffer and ``u_ddm2`` came out 0.44 to
+0.57 ns early at ss. The tree's heads follow the register groups' centres,
+which moved with the pocket's cap, and the trunk's routes change from one
+route to the next (``runs/clock_trunk.rst`` section 6); that cause has not
+been traced further on this run.
