@@ -189,10 +189,28 @@ Both full global routes stay near the first route's last pass, from which
 the detailed route converged in 22 iterations; the incremental pass gives
 no overflow figure to set beside them. The run with the full global route
 and detailed route (``make eco-own ECO_GLOBAL_ROUTE=full`` on ``s65f``) was
-started after these probes (12 threads); its first iteration ended at
-107,619 violations, against 105,163 for the first route and 162,099 for the
-incremental ECO route. It was ended with the session before it converged,
-so its result is not known.
+started after these probes (12 threads). Its detailed route tracked the
+first route's:
+
+=========  ==================  =============  =================
+Iteration  ECO, full global    first route    ECO, incremental
+           route                              (section 5)
+=========  ==================  =============  =================
+0          107,619             105,163        162,099
+1          77,836              74,641         122,294
+2          73,523              71,845         114,460
+3          26,124              24,303         53,418
+4          10,314              8,991          29,411
+5          5,752               3,941          21,424
+6          3,057               2,224          16,902
+7          2,045               1,243          13,927
+8          1,456               739            --
+9          1,119               519            --
+10         545                 208            --
+=========  ==================  =============  =================
+
+It was ended with the session after iteration 10 (85 minutes), before it
+converged, so its routed figures and sign-off are not known.
 
 7. Sign-off of ``s65``'s first route
 ------------------------------------
