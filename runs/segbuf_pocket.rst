@@ -209,7 +209,7 @@ Iteration  ECO, full global    first route    ECO, incremental
 10         545                 208            --
 =========  ==================  =============  =================
 
-It was ended with the session after iteration 10 (85 minutes), before it
+It was stopped after iteration 10 (85 minutes), before it
 converged, so its routed figures and sign-off are not known.
 
 7. Sign-off of ``s65``'s first route
