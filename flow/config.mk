@@ -158,7 +158,13 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {600 600}
 
 export DONT_BUFFER_PORTS     = 1
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/pre_global_place.tcl
+# Gain trees kept before global placement only for nets with at least this
+# many loads, 0 keeps all (flow/pre_global_place.tcl); the resize step's
+# placement estimate on the fitted wire values (flow/pre_resize.tcl)
+export GAIN_TREE_MIN_LEAVES ?= 0
+export RESIZE_FITTED_RC     ?= 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(PROJECT_ROOT)/flow/pre_resize.tcl
 export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/supply_connect.tcl
 export PRE_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/cell_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_detail_place.tcl
