@@ -98,6 +98,12 @@ GRT_REPAIR  ?= 1
 GRT_CLOCK   ?= 0
 GRT_DIODES  ?= 1
 GRT_JUMPERS ?= 1
+# The diode pass puts a diode at every pin at this share of an antenna
+# limit or more on its wires (1: only at the violating pins), since the last
+# pass's wires differ: on s66, 331 of the last pass's 378 violating pins had
+# not broken a rule on the diode pass, and 1,814 pins were at 0.6 or more of
+# a limit on the last pass (runs/grt_antenna.rst section 6).
+GRT_DIODE_MIN_RATIO ?= 0.6
 
 # Slew and capacitance repair on the repair pass's wires aim this many
 # percent under the limits. None by default: every edit of that pass has
@@ -133,7 +139,7 @@ ifeq ($(GRT_REPAIR)$(GRT_CLOCK),11)
 	test -f $(FLOW_REPORTS)/clock_eco_grt.rpt
 endif
 ifeq ($(GRT_DIODES),1)
-	$(GRT_RUN) RUN_LOG_NAME_STEM=5_1_grt_diodes GRT_PASS=diodes GRT_INPUT=$(GRT_REPAIRED)
+	$(GRT_RUN) RUN_LOG_NAME_STEM=5_1_grt_diodes GRT_PASS=diodes GRT_INPUT=$(GRT_REPAIRED) GRT_DIODE_MIN_RATIO=$(GRT_DIODE_MIN_RATIO)
 	test -f $(FLOW_RESULTS)/4_cts_diodes.odb
 endif
 	$(GRT_RUN) RUN_LOG_NAME_STEM=5_1_grt GRT_PASS=route GRT_INPUT=$(GRT_ROUTED)

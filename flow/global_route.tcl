@@ -95,7 +95,19 @@ if {$pass eq "repair"} {
 if {$pass eq "diodes"} {
     source [file join [file dirname [info script]] antenna_diodes.tcl]
     check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_diodes.log
-    insert_antenna_diodes $::env(REPORTS_DIR)/grt_antennas_diodes.log sky130_fd_sc_hd__diode_2
+    # GRT_DIODE_MIN_RATIO under 1 puts a diode at every pin at that share of
+    # a limit or more: on s66, 272 of the routed design's 569 violating pins
+    # broke a rule on the last pass's wires and 331 of the last pass's 378
+    # were new against this pass (runs/grt_antenna.rst section 6).
+    set min_ratio [expr {[info exists ::env(GRT_DIODE_MIN_RATIO)] && $::env(GRT_DIODE_MIN_RATIO) ne "" ? $::env(GRT_DIODE_MIN_RATIO) : 1.0}]
+    if {$min_ratio < 1.0} {
+        check_antennas -verbose -report_file $::env(REPORTS_DIR)/grt_antennas_diodes_verbose.log
+        insert_antenna_diodes $::env(REPORTS_DIR)/grt_antennas_diodes_verbose.log sky130_fd_sc_hd__diode_2 \
+            antenna_diode_ 0 1 $min_ratio
+        file delete $::env(REPORTS_DIR)/grt_antennas_diodes_verbose.log
+    } else {
+        insert_antenna_diodes $::env(REPORTS_DIR)/grt_antennas_diodes.log sky130_fd_sc_hd__diode_2
+    }
     write_db $::env(RESULTS_DIR)/4_cts_diodes.odb
     exit 0
 }
