@@ -160,9 +160,11 @@ export DONT_BUFFER_PORTS     = 1
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/pre_global_place.tcl
 # Gain trees kept before global placement only for nets with at least this
 # many loads, 0 keeps all (flow/pre_global_place.tcl); the resize step's
-# placement estimate on the fitted wire values (flow/pre_resize.tcl)
-export GAIN_TREE_MIN_LEAVES ?= 0
-export RESIZE_FITTED_RC     ?= 0
+# placement estimate on the fitted wire values (flow/pre_resize.tcl). With
+# both, run u1's last global route needed 7.5% less wire than s66's and
+# overflowed by 424 against 511 (runs/gain_trees.rst).
+export GAIN_TREE_MIN_LEAVES ?= 1000
+export RESIZE_FITTED_RC     ?= 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(PROJECT_ROOT)/flow/pre_resize.tcl
 export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/supply_connect.tcl
