@@ -93,6 +93,8 @@ s67        1f721b0   global rt.  +0.003 ns  0         +0.22/+0.03  612       -- 
 s66i       4a6d96e   det. route  --         --        --           --        215k   --          segbuf_pocket.rst
 s66j       4a6d96e   det. route  --         --        --           --        978    --          segbuf_pocket.rst
 s66k       fb1360c   det. route  --         --        --           --        18,728 --          segbuf_pocket.rst
+u2         250eb8b   global rt.  +0.032 ns  0         +0.22/+0.02  578       --     --          gain_trees.rst
+u1         250eb8b   global rt.  +0.006 ns  0         +0.28/+0.02  424       --     --          gain_trees.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
 Runs ``fz``, ``h1``, ``h3``, ``s80``, ``s65`` and ``s66`` are on the frozen outline; their global-route
@@ -110,6 +112,11 @@ routed globally with the trunk nets on met3 and met4 (not routed further).
 the full form with only the repair's cells moving, stopped in its
 fourteenth iteration (its DRC column: violations after the thirteenth);
 ``s66k`` repeats it to five iterations for the router's report.
+``u1`` and ``u2`` start from ``s66``'s floorplan: ``u1`` keeps gain
+trees only for nets of 1,000 loads or more and estimates the resize
+step's wires with the fitted values, ``u2`` (from ``s66``'s global
+placement) takes the fitted values alone; both place diodes at 0.6 of an
+antenna limit on the diode pass.
 ``h2`` stopped in the tree stage's
 legalization (``DPL-0036``).
 

@@ -199,3 +199,52 @@ Pin within this of a limit    Last-route pins    Diodes placed
 Even 6,896 diodes would leave 161 of the 420 pins, so a margin is not
 taken. The antenna count can only be closed on the route that the
 detailed router follows, which needs an incremental route that ends.
+
+6. Where ``s66``'s routed violations come from, and a margin after all
+----------------------------------------------------------------------
+
+``s66``'s diode pass placed 887 diodes at the violating pins of its own
+global route (657 nets). The last pass found 368 nets before its jumpers
+and 265 nets (378 pins) after them, and the detailed route 405 nets (569
+pins, ``drt_antennas.log``, the count that sign-off gives). Compared pin by
+pin (names from the three ``check_antennas`` reports):
+
+* 272 of the routed design's 569 violating pins already broke a rule on the
+  last pass's wires, which nothing repairs: the jumpers are the last edit
+  before the detailed route, and a diode there would need a route of its
+  own;
+* 331 of the last pass's 378 violating pins had not broken a rule on the
+  diode pass's wires, and 47 had a diode and still broke one;
+* 54 of the routed design's violating pins had a diode.
+
+The verbose check of ``s66``'s last pass (``check_antennas -verbose`` on
+``5_1_grt.odb``, 210,608 pins; probe script not kept) puts the routed
+design's violating pins at these shares of their worst limit on that
+pass's wires:
+
+=======================  ===========  ==============================
+Share of the limit       All pins     Pins violating after routing
+=======================  ===========  ==============================
+under 0.3                204,192      148
+0.3 to 0.5               3,750        43
+0.5 to 0.6               852          27
+0.6 to 0.8               1,088        42
+0.8 to 1.0               348          29
+1.0 and over             378          272
+not in the report        --           8
+=======================  ===========  ==============================
+
+So about half of the routed violations sit at pins that the global route
+already shows over or near a limit, and a quarter at pins far under it,
+which only the detailed route's own wires decide. Section 5 judged a
+margin against the last route's violations alone and did not take it. The
+routed count is the figure that counts, and the pins at 0.6 or more on the
+global route hold 343 of its 569 pins for 1,814 pins in all, so the diode
+pass now places a diode at every pin at 0.6 of a limit or more on its own
+wires (``GRT_DIODE_MIN_RATIO``, flow/antenna_diodes.tcl
+``antenna_pins_near``, reading the verbose report). On ``s66``'s last pass
+the parser gave 1,814 pins at 0.6 or more and 378 over a limit, the counts
+that the check itself gives (``ANT-0001``); on a report line that gives a
+limit with no ratio before it, it stops with an error (seen on a three-line
+bad report). The diode pass's wires differ from the last pass's, so the
+gain is judged on the routed runs ``u1`` and ``u2`` below.
