@@ -273,6 +273,10 @@ Block power, sign-off run of run s66            164.8 mW at ss, 82 mW of it in t
 Static drop, sign-off run of run s66            0.48% on ``VDD`` (7.75 mV), 0.47% on ``VSS``
                                                 (7.56 mV), straps fed at their ends only
 Share left to the chip top (run s66)            2.52% per rail
+Block power, sign-off run of run u1             166.3 mW at ss
+Static drop, sign-off run of run u1             0.53% on ``VDD`` (8.41 mV), 0.50% on ``VSS``
+                                                (7.95 mV), straps fed at their ends only
+Share left to the chip top (run u1)             2.47% per rail
 ==============================================  =============================================
 
 The drops add across the levels, so the top's share is the 3% limit less

@@ -95,13 +95,14 @@ s66j       4a6d96e   det. route  --         --        --           --        978
 s66k       fb1360c   det. route  --         --        --           --        18,728 --          segbuf_pocket.rst
 u2         250eb8b   global rt.  +0.032 ns  0         +0.22/+0.02  578       --     --          gain_trees.rst
 u1         250eb8b   global rt.  +0.006 ns  0         +0.28/+0.02  424       --     --          gain_trees.rst
+u1         250eb8b   routed      -0.790 ns  -119.4    +0.24/+0.01  424       0      0.948 mm2   gain_trees.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
 Runs ``fz``, ``h1``, ``h3``, ``s80``, ``s65`` and ``s66`` are on the frozen outline; their global-route
 rows give the repair pass's own estimate after repair, and the overflow of
 the last pass (``h3``, ``s80``, ``s65``) or of the diode pass where the run was stopped
 before its last pass (``fz``, ``h1``; the second ``h1`` row with the
-edited-cells legalization). The routed ``h3``, ``s65``, ``s65e`` and ``s66`` rows give their sign-off figures (hold at
+edited-cells legalization). The routed ``h3``, ``s65``, ``s65e``, ``s66`` and ``u1`` rows give their sign-off figures (hold at
 ss and ff); the ``s65 ECO`` row is the post-route ECO's detailed route,
 stopped after eight iterations, and ``s65e`` the ECO with a full global
 route (its overflow), routed to the end and signed off. ``s66`` takes

@@ -113,3 +113,66 @@ taken them to zero on the placement estimate (157 endpoints, 12 buffers
 added, 14 cells resized, 2 cloned), and the repair pass took them to zero
 again on its wires. The fitted values alone (``u2``) more than halved the
 slew pins before the repair pass and its edits, but raised the overflow.
+
+4. Detailed route
+-----------------
+
+Violations after each iteration (7 threads each, ``u1`` and ``u2`` side by
+side):
+
+=========  ==========================================================  =======
+Run        Violations after iterations 0, 1, 2, ...                    Time
+=========  ==========================================================  =======
+``s66``    106,594  76,102  72,980  24,928  9,173  3,713  2,132        1 h 55
+           1,420  1,053  893  396  182  93  56 ... 2 ... 0 (32)
+``u2``     105,527  75,807  73,433  26,510  9,949  4,548  2,584        stopped
+           1,702  1,167
+``u1``     88,189  60,039  57,466  16,036  4,522  1,436  636  327      1 h 27
+           207  146  71  28  10  10  0 (14)
+=========  ==========================================================  =======
+
+``u1`` converged in 15 iterations, against 33 for ``s66``, with 251 nets
+breaking an antenna rule on its wires (``ANT-0002``; ``s66`` 405). ``u2``
+followed ``s66``'s course and was stopped after nine iterations to give
+its threads to the post-route ECO of ``u1``, so it has no routed figures.
+Layout picture of ``u1``: ``runs/u1_route.png``.
+
+5. Sign-off of ``u1``
+---------------------
+
+``make signoff`` with ``SIGNOFF_BUILD=0`` on ``u1`` (``runs/signoff.csv``):
+SIGNOFF FAIL with 26 checks passed; antenna, slack and electrical fail.
+Own checks: all pass but ``macro_routes`` (overflow 424) and ``clocks``
+(largest insertion and two offsets at ss).
+
+==================================  ====================  ====================
+Figure                              ``s66``               ``u1``
+==================================  ====================  ====================
+Setup at ss (endpoints, total)      -0.781 ns (19, -4.0)  -0.790 ns (316, -119.4)
+Hold at ss / tt / ff                +0.231/+0.050/+0.009  +0.238/+0.045/+0.010
+Slew pins at ss / tt / ff           6,286 / 68 / 28       2,582 / 7 / 0
+Capacitance pins at ss              16                    16
+Antenna nets                        405                   251
+Skew at ss / ff                     0.670 / 0.325 ns      0.565 / 0.236 ns
+Insertion at ss, largest / mean     3.741 / 3.377 ns      3.718 / 3.420 ns
+Offsets within 0.15 ns of plan      15 of 18              16 of 18
+Routed wire                         4.86 m                4.44 m
+Static drop, VDD                    0.48%                 0.53%
+==================================  ====================  ====================
+
+The slew pins left are spread more evenly: ``u_cfg_regs`` holds 789 (1,258
+on ``s66``), ``u_loop`` 273 (1,050), each replica 95 to 158 (332 to 451).
+The worst are SRAM data inputs (``u_segbuf/u_macro/din0[3]``, 1.645 ns),
+whose sign-off limit is the constraints' 0.75 ns.
+
+Every failing setup endpoint is an enable of ``u_loop``'s accumulator
+(``loop_acc[*]/DE``). The worst path runs from
+``g_chan[3].u_channel/sample_strobe`` through the channel's select logic,
+two long ``buf_16`` wires into ``u_loop`` and then four ``buf_4`` stages
+(``load_slew5124`` with 16 loads: 0.75 ns; ``wire5121``: 0.63 ns) to the
+flop. On ``s66`` these four nets of about 510 loads were gain trees of
+``buf_12`` and ``buf_16``; with ``GAIN_TREE_MIN_LEAVES`` at 1,000 the
+resize step built them for slew alone, and the repair passes met them only
+on their estimates. Keeping gain trees from about 500 loads would keep
+these four and none of the smaller trees that carried the slew pins; not
+yet run.
