@@ -96,6 +96,8 @@ s66k       fb1360c   det. route  --         --        --           --        18,
 u2         250eb8b   global rt.  +0.032 ns  0         +0.22/+0.02  578       --     --          gain_trees.rst
 u1         250eb8b   global rt.  +0.006 ns  0         +0.28/+0.02  424       --     --          gain_trees.rst
 u1         250eb8b   routed      -0.790 ns  -119.4    +0.24/+0.01  424       0      0.948 mm2   gain_trees.rst
+u1e        367223c   det. route  --         --        --           --        62     --          segbuf_pocket.rst
+u3         367223c   global rt.  +0.001 ns  0         +0.32/+0.05  359       --     --          gain_trees.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
 Runs ``fz``, ``h1``, ``h3``, ``s80``, ``s65`` and ``s66`` are on the frozen outline; their global-route
@@ -118,6 +120,10 @@ trees only for nets of 1,000 loads or more and estimates the resize
 step's wires with the fitted values, ``u2`` (from ``s66``'s global
 placement) takes the fitted values alone; both place diodes at 0.6 of an
 antenna limit on the diode pass.
+``u3`` is ``u1``'s flow with gain trees kept from 500 loads, run to its
+last global-route pass. ``u1e`` is the full-form post-route ECO on ``u1`` with only the repair's
+cells moving, stopped in its eighteenth detailed-route iteration (its DRC
+column: violations after the sixteenth).
 ``h2`` stopped in the tree stage's
 legalization (``DPL-0036``).
 

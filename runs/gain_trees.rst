@@ -175,4 +175,32 @@ flop. On ``s66`` these four nets of about 510 loads were gain trees of
 resize step built them for slew alone, and the repair passes met them only
 on their estimates. Keeping gain trees from about 500 loads would keep
 these four and none of the smaller trees that carried the slew pins; not
-yet run.
+run to global route only (``u3``, section 6).
+
+6. Gain trees from 500 loads (run ``u3``, global route only)
+------------------------------------------------------------
+
+``u3`` runs ``GAIN_TREE_MIN_LEAVES=500`` from ``s66``'s floorplan to the
+last global-route pass (3 threads), to keep the accumulator enables'
+four trees (506 to 518 loads) as gain trees; it kept 6 trees (1,022
+buffers) and removed 3,304 of 3,311 buffers. Resize step: 3,381 resized,
+5,195 buffers, +3.0% area.
+
+==================================  ==============  ==============
+Figure                              ``u1``          ``u3``
+==================================  ==============  ==============
+Repair pass, setup before (TNS)     -0.837 (-69.1)  -1.469 (-45.2)
+Repair pass, slew pins before       1,439           1,411
+Repair pass, setup / hold ff after  +0.006/+0.022   +0.001/+0.047
+Repair pass, cells edited           482             462
+Overflow: repair, diode, last pass  425, 435, 424   441, 288, 359
+Wire of the last pass               6.007 m         6.001 m
+Diodes of the diode pass            1,798           1,790
+Antenna nets, last pass, before /   230 / 178       228 / 184
+after jumpers
+==================================  ==============  ==============
+
+Less total negative slack before the repair pass but a worse worst path,
+whose endpoints were not read before the session's records were written;
+``u3`` was not routed, so whether the enables keep their margin on the
+routed wires is open.

@@ -449,3 +449,41 @@ are the same nets, with the same pins, as on ``s66``, so the ECO's repair
 did not make them; routing the whole design again puts the same crowded
 band back in play, and the edits near it (``net7639``, the ECO's
 ``buf_16`` of 29 pins) add to it. ``FLOW_ECO`` stays 0.
+
+10. The full-form ECO on ``u1`` (run ``u1e``)
+---------------------------------------------
+
+``u1``'s route converged in 15 iterations (runs/gain_trees.rst), so the
+full-form ECO with only the repair's cells moving (``make eco-own
+ECO_LEGALIZE_REACH_UM=0``, 8 threads) was run on a copy of its routed
+database. Its repair, on the extraction of ``u1``'s wires:
+
+====================  ===========  ================  =====  ====
+Step                  Setup ss     Hold ss / ff      Slew   Cap
+====================  ===========  ================  =====  ====
+routed (extracted)    -0.790       +0.238 / +0.010   2,595  16
+repair_design         -0.790       +0.238 / +0.010   67     14
+repair_timing setup   0.000        +0.238 / +0.010   67     14
+repair_timing hold    0.000        +0.249 / +0.021   67     14
+====================  ===========  ================  =====  ====
+
+(TNS -119.4 ns before, 0 after.) It added 399 cells, resized 372 and
+placed 295 diodes at the routed design's antenna-violating pins; the 771
+edited cells were legalized alone (largest move 436 um, half-perimeter
+wire unchanged) and 1,687 nets changed (``s66j``: 2,642). The detailed
+route of the whole design from the guides:
+
+======================  ============================================================
+Iterations              Violations after each
+======================  ============================================================
+0 to 7                  94,741  65,478  63,439  19,804  5,959  2,980  1,636  1,197
+8 to 16                 847  533  312  176  106  75  63  62  62
+======================  ============================================================
+
+It followed ``u1``'s own route with a lag (``u1``: 327 after iteration 7,
+0 after 14), ran at 4 to 13 minutes an iteration, and from the fourteenth
+iteration on stalled at about 62 violations; it was stopped in its
+eighteenth iteration, after 1 h 55, to land the session's records, so
+``u1e`` has no routed or sign-off figures. It converged much further than
+``s66j`` (978 after 13 iterations) on the less congested placement.
+``FLOW_ECO`` stays 0.
