@@ -201,6 +201,6 @@ after jumpers
 ==================================  ==============  ==============
 
 Less total negative slack before the repair pass but a worse worst path,
-whose endpoints were not read before the session's records were written;
+whose endpoints were not read;
 ``u3`` was not routed, so whether the enables keep their margin on the
 routed wires is open.

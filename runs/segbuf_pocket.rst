@@ -483,7 +483,7 @@ Iterations              Violations after each
 It followed ``u1``'s own route with a lag (``u1``: 327 after iteration 7,
 0 after 14), ran at 4 to 13 minutes an iteration, and from the fourteenth
 iteration on stalled at about 62 violations; it was stopped in its
-eighteenth iteration, after 1 h 55, to land the session's records, so
+eighteenth iteration, after 1 h 55, so
 ``u1e`` has no routed or sign-off figures. It converged much further than
 ``s66j`` (978 after 13 iterations) on the less congested placement.
 ``FLOW_ECO`` stays 0.
