@@ -596,7 +596,69 @@ power and are estimates. The table gives the change, then each finding.
        top the 3% less that figure.
      - Sign-off ``ir``
 
-7. Open items
+7. Restart register review
+==========================
+
+On the routed runs ``u1`` and ``u3`` every failing setup endpoint at ss was
+an enable of the loop unit's accumulators (``u_loop/loop_acc[*]/DE``,
+-0.790 and -1.232 ns). The paths start at a channel's strobe register, and
+about 5 ns of each lies in the channel: synthesis took the channel's
+``restart`` output from the end of the strobe's fanout tree, which carries
+``start`` to the channel's words, phases and code generator
+(``runs/gain_trees.rst`` sections 5 and 8). The change, made after RTL
+freeze, was reviewed by simulating the old and new RTL side by side in
+Icarus. Cells after synthesis: 86,903 before, 86,871 after (run ``w1``).
+The table gives the change with what was checked, then each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Change
+     - Each channel keeps a second copy of the strobe register, loaded with
+       the inverse of ``sample_accept`` and reset to 1, and forms
+       ``restart`` from it, ``boundary`` and ``enable``. The copy is stored
+       inverted because synthesis merges registers of equal value.
+       Checked: the old and new ``track_channel`` side by side with the
+       real ``fe_port``, ``time_base`` and ``reset_sync``, all 184 output
+       bits compared at every change and before every clock edge, 8,000,000
+       cycles over 8 seeds. The stimulus held 9,829 restarts (387 at sample
+       0, 5,200 at a millisecond boundary while running, 742 with
+       ``scan_en`` high, 256 in a cycle where ``enable`` changed, 85 where
+       ``pending`` changed), 4,193 stops, 1,911 dumps, 843 hand-overs, 804
+       core resets asserted between clock edges (210 shorter than a
+       cycle), 10,829 ``scan_en`` bursts and front-end pauses. The whole
+       block, old and new RTL, was also run for about 394,000 core cycles
+       (49 restarts, 7 core resets, 512 stream words a seed) with every
+       port, ``ch_restart`` and the loop unit's updates compared.
+     - --
+     - No difference in any compared cycle, at the unit or the top level.
+       Copies with a reset value of 0, loaded without the inversion,
+       clocked by the channel's gated clock, or without a reset were all
+       caught at the unit (3 to 7,046 differing edges in 200,000 cycles).
+       The synthesized netlist keeps the copy in each channel
+       (``sky130_fd_sc_hd__dfstp_1``). Bench 17 of 17 and coverage 3 of 3
+       on the new RTL. A proof by induction was tried and did not complete,
+       so there is no formal result.
+     - Side-by-side simulations of the review, not kept in the repository
+   * - RR-1
+     - At the top level a copy loaded without the inversion changed
+       ``ch_restart`` in 16,388 edges of 57,000 cycles but no port of the
+       block, because the loop unit's accumulators are loaded again before
+       their next use. The bench compares ports only, so it would not see
+       such a fault in the copy.
+     - Minor
+     - Open. An assertion in the bench that each channel's ``restart``
+       equals its ``start`` would see it in RTL simulation; it needs
+       hierarchical names that the netlist does not keep.
+     - Open
+
+8. Open items
 =============
 
 Items whose covering run has not passed yet are listed in the README's table

@@ -612,6 +612,9 @@ keeps its own copies of the strobe register and of the time base's frame
 cycle, ``nxt_zero`` and ``nxt_ms_first``, and the gate stays open while a
 dump waits rather than decoding the loop unit's hand-over. Only the
 channel's enable and pending settings come from the settings registers.
+The restart that a channel sends to the loop unit is formed from a second
+copy of the strobe register, stored inverted so that synthesis keeps it
+apart, and not from the end of the strobe's fanout tree in the channel.
 Full scan uses one
 chain set per clock domain (eight ``clk_core`` chains, one ``clk_pl``, one
 ``clk_ring``), stitched by placement, so no chain crosses a domain. In

@@ -112,6 +112,14 @@ GRT_DIODE_MIN_RATIO ?= 0.6
 GRT_SLEW_MARGIN ?= 0
 GRT_CAP_MARGIN  ?= 0
 
+# Setup margin in ns of the repair pass's timing repair (the other stages
+# keep SETUP_SLACK_MARGIN). On u1 the repair pass closed setup at +0.006 ns
+# on its estimate (the platform's layer values) and sign-off read -0.790 ns
+# on the routed wires: the worst path has 28 stages, and on the routed
+# database even the fitted placement estimate put it at +0.029 ns, each
+# stage a little fast (runs/gain_trees.rst section 7).
+GRT_SETUP_MARGIN ?= $(SETUP_SLACK_MARGIN)
+
 # Side in um of the squares round each cell that the repair pass added or
 # resized, whose cells its legalization may move too (flow/route_edit.tcl);
 # 0 moves the edited cells alone
@@ -130,7 +138,8 @@ grt-own:
 	    $(FLOW_REPORTS)/grt_repair.rpt $(FLOW_REPORTS)/clock_eco_grt.rpt
 ifeq ($(GRT_REPAIR),1)
 	$(GRT_RUN) RUN_LOG_NAME_STEM=5_1_grt_repair GRT_PASS=repair GRT_INPUT=4_cts.odb \
-	    SLEW_MARGIN=$(GRT_SLEW_MARGIN) CAP_MARGIN=$(GRT_CAP_MARGIN) GRT_LEGALIZE_REACH_UM=$(GRT_LEGALIZE_REACH_UM)
+	    SLEW_MARGIN=$(GRT_SLEW_MARGIN) CAP_MARGIN=$(GRT_CAP_MARGIN) SETUP_SLACK_MARGIN=$(GRT_SETUP_MARGIN) \
+	    GRT_LEGALIZE_REACH_UM=$(GRT_LEGALIZE_REACH_UM)
 	test -f $(FLOW_RESULTS)/4_cts_repaired.odb
 endif
 ifeq ($(GRT_REPAIR)$(GRT_CLOCK),11)

@@ -86,7 +86,21 @@ module track_channel (
     assign boundary = nxt_zero || (nxt_ms_first && pending);
     assign change   = sample_strobe && boundary;
     assign start    = change && enable;
-    assign restart  = start;
+
+    // The restart for the loop unit comes from a strobe copy of its own, not
+    // from the end of the strobe's fanout tree. The copy holds the inverse
+    // (reset 1), since synthesis merges registers of equal value.
+    logic restart_strobe_n;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart_strobe_n <= 1'b1;
+        end else begin
+            restart_strobe_n <= !sample_accept;
+        end
+    end
+
+    assign restart = !restart_strobe_n && boundary && enable;
 
     // ------------------------------------------------------------------------
     // Clock gate

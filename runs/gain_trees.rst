@@ -204,3 +204,76 @@ Less total negative slack before the repair pass but a worse worst path,
 whose endpoints were not read;
 ``u3`` was not routed, so whether the enables keep their margin on the
 routed wires is open.
+
+7. Why the repair pass's setup does not hold on the routed wires (``u1``)
+--------------------------------------------------------------------------
+
+The repair pass at global route closed ``u1``'s setup at +0.006 ns on its
+estimate (the platform's layer values), and sign-off read -0.790 ns at ss
+on the routed wires. A probe on ``u1``'s routed database (one thread,
+ss liberty, the project's constraints in the functional mode, probe script
+not kept) reported sign-off's worst path
+(``g_chan[3].u_channel/sample_strobe`` to ``u_loop/loop_acc[127]/DE``)
+twice:
+
+* with sign-off's ss SPEF: -0.790 ns, as in sign-off;
+* with ``estimate_parasitics -placement`` on the fitted values
+  (``flow/layer_rc.tcl``): +0.029 ns.
+
+The path has 28 stages and a data path of 10.7 ns (SPEF) in a 12.22 ns
+period. On the estimate every stage was a little fast: the load
+capacitance of its nets 10 to 20% under the extraction (for example
+``wire6731`` 328 against 382 fF, ``load_slew5124`` 139 against 153 fF),
+the delays 0.02 to 0.12 ns shorter. The launch and capture clock paths
+moved alike (launch 3.756 against 3.736 ns, capture 3.297 against
+3.235 ns). The error of each stage is within the fit's spread
+(section 2 of ``runs/layer_rc.rst``), but over 28 stages it adds up to
+0.8 ns. The repair pass's own estimate uses the platform's values, which
+put long nets lower still (0.81 to 0.87 of the extraction from 200 um up).
+
+A second probe read the same path on the last pass's database with its
+guides loaded by ``read_guides`` and ``estimate_parasitics
+-global_routing``; its load capacitance was a quarter to a half of the
+extraction on most stages (+2.693 ns), far from both the placement
+estimate and the repair pass's own figures, so that probe is not used.
+
+The remedy taken: a setup margin on the repair pass alone
+(``GRT_SETUP_MARGIN`` in ``flow/flow.mk``, default the flow's
+``SETUP_SLACK_MARGIN`` of 0), tried at 0.5 ns in runs ``u4`` and ``u5``
+(section 9). The cause of the path's length is taken out of the RTL in
+section 10.
+
+8. Sign-off of ``u3``
+---------------------
+
+``u3`` was routed from its last global-route pass (7 threads): zero
+violations after 22 iterations in 1 h 36 min (``u1``: 15 iterations in
+1 h 27), 4.43 m of wire. ``make signoff`` with ``SIGNOFF_BUILD=0`` gave
+SIGNOFF FAIL with 25 checks passed (``u1``: 26); antenna, slack, clocks
+and electrical fail. ``runs/signoff.csv`` stays ``u1``'s.
+
+==================================  ========================  ========================
+Figure                              ``u1``                    ``u3``
+==================================  ========================  ========================
+Setup at ss (endpoints, total)      -0.790 ns (316, -119.4)   -1.232 ns (342, -220.9)
+Hold at ss / tt / ff                +0.238/+0.045/+0.010      +0.329/+0.111/+0.044
+Slew pins at ss / tt / ff           2,582 / 7 / 0             2,755 / 9 / 0
+Capacitance pins at ss              16                        11
+Clock-pin slew at tt                passes                    151.7 ps on one pin
+Antenna nets                        251                       235
+Skew at ss / ff                     0.565 / 0.236 ns          0.617 / 0.219 ns
+Insertion at ss, largest / mean     3.718 / 3.420 ns          3.606 / 3.291 ns
+Offsets within 0.15 ns of plan      16 of 18                  15 of 18
+Routed wire                         4.44 m                    4.43 m
+Static drop, VDD                    0.53%                     0.60%
+==================================  ========================  ========================
+
+Keeping the four enable trees did not help the accumulator enables. The
+worst path (``g_chan[0].u_channel/sample_strobe`` to
+``u_loop/loop_acc[183]/DE``) now runs through a chain of eight ``buf_12``
+and ``buf_16`` stages of the channel's strobe tree (7.0 to 9.6 ns), an
+``inv_16`` that drives 470 fF, and a 1.05 ns wire into ``u_loop``. In both
+runs about 5 ns of the path lies in the channel, between the strobe
+register and the channel's ``restart`` output, which synthesis takes from
+the end of the strobe's fanout tree (``start`` loads the channel's words,
+phases and code generator). ``GAIN_TREE_MIN_LEAVES`` stays at 1,000.
