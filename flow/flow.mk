@@ -117,8 +117,10 @@ GRT_CAP_MARGIN  ?= 0
 # on its estimate (the platform's layer values) and sign-off read -0.790 ns
 # on the routed wires: the worst path has 28 stages, and on the routed
 # database even the fitted placement estimate put it at +0.029 ns, each
-# stage a little fast (runs/gain_trees.rst section 7).
-GRT_SETUP_MARGIN ?= $(SETUP_SLACK_MARGIN)
+# stage a little fast. From u3's tree database, 0.5 took the routed setup
+# at ss from -1.232 ns (342 endpoints) to -0.918 ns (124) (run u4,
+# runs/gain_trees.rst sections 7 and 9).
+GRT_SETUP_MARGIN ?= 0.5
 
 # Side in um of the squares round each cell that the repair pass added or
 # resized, whose cells its legalization may move too (flow/route_edit.tcl);

@@ -238,9 +238,8 @@ extraction on most stages (+2.693 ns), far from both the placement
 estimate and the repair pass's own figures, so that probe is not used.
 
 The remedy taken: a setup margin on the repair pass alone
-(``GRT_SETUP_MARGIN`` in ``flow/flow.mk``, default the flow's
-``SETUP_SLACK_MARGIN`` of 0), tried at 0.5 ns in runs ``u4`` and ``u5``
-(section 9). The cause of the path's length is taken out of the RTL in
+(``GRT_SETUP_MARGIN`` in ``flow/flow.mk``), tried at 0.5 ns in runs
+``u4`` and ``u5`` (section 9) and now 0.5 ns by default. The cause of the path's length is taken out of the RTL in
 section 10.
 
 8. Sign-off of ``u3``
@@ -277,3 +276,34 @@ runs about 5 ns of the path lies in the channel, between the strobe
 register and the channel's ``restart`` output, which synthesis takes from
 the end of the strobe's fanout tree (``start`` loads the channel's words,
 phases and code generator). ``GAIN_TREE_MIN_LEAVES`` stays at 1,000.
+
+9. Setup margin on the repair pass (runs ``u4``, ``u5``)
+--------------------------------------------------------
+
+``u4`` and ``u5`` take ``u3``'s tree database (gain trees from 500 loads)
+through the global route again with ``GRT_SETUP_MARGIN=0.5``; ``u5`` adds
+a 10% slew and capacitance margin on the repair pass
+(``GRT_SLEW_MARGIN``, ``GRT_CAP_MARGIN``). Both were routed at 4 threads.
+
+==================================  ==============  ==============  ==============
+Figure                              ``u3``          ``u4``          ``u5``
+==================================  ==============  ==============  ==============
+Repair pass, setup after (est.)     +0.001          +0.323          +0.495
+Repair pass, cells edited           462             682             1,343
+Overflow: repair, diode, last pass  441, 288, 359   441, 316, 373   441, 384, 328
+Wire of the last pass               6.001 m         6.013 m         6.023 m
+Detailed route, iterations          22 (7 thr.)     17 (4 thr.)     15 (4 thr.)
+Routed wire                         4.43 m          4.45 m          4.48 m
+==================================  ==============  ==============  ==============
+
+Neither repair reached its margin in full (``repair_timing`` stopped at
++0.323 and +0.495 ns); ``u5``'s slew margin left fewer paths for the
+timing repair. ``u4`` was judged by ``signoff run --only timing,antenna``
+alone (no ``make signoff``): setup -0.918 ns at ss on 124 endpoints
+(-30.6 ns in all), with the accumulator enables now at -0.324 ns (97
+endpoints; ``u3`` -1.232 ns on 309, same placement). The worst path moved to
+the settings registers' read multiplexer
+(``u_cfg_regs/access_addr[2]`` to ``u_cfg_regs/hs_rdata[23]``, 15
+endpoints; ``u3`` -1.004 ns, ``u1`` not failing). Slew pins at ss 2,788,
+capacitance 12, antenna nets 240, clock-pin slew at tt 153.1 ps on 4 pins,
+hold +0.047 ns at ff.
