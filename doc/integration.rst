@@ -277,6 +277,10 @@ Block power, sign-off run of run u1             166.3 mW at ss
 Static drop, sign-off run of run u1             0.53% on ``VDD`` (8.41 mV), 0.50% on ``VSS``
                                                 (7.95 mV), straps fed at their ends only
 Share left to the chip top (run u1)             2.47% per rail
+Block power, sign-off run of run u5             164.9 mW at ss, 82 mW of it in the macros
+Static drop, sign-off run of run u5             0.62% on ``VDD`` (9.91 mV), 0.47% on ``VSS``
+                                                (7.46 mV), straps fed at their ends only
+Share left to the chip top (run u5)             2.38% per rail
 ==============================================  =============================================
 
 The drops add across the levels, so the top's share is the 3% limit less

@@ -106,11 +106,12 @@ GRT_JUMPERS ?= 1
 GRT_DIODE_MIN_RATIO ?= 0.6
 
 # Slew and capacitance repair on the repair pass's wires aim this many
-# percent under the limits. None by default: every edit of that pass has
-# to find room in a full placement (runs/layer_rc.rst section 6), and the
-# post-route ECO repairs on extracted wires.
-GRT_SLEW_MARGIN ?= 0
-GRT_CAP_MARGIN  ?= 0
+# percent under the limits. With the edited cells legalized alone, 10%
+# edited 1,343 cells against 682 and took the routed slew pins at ss from
+# 2,788 to 1,131 and the overflow of the last pass from 373 to 328 (runs
+# u4, u5, runs/gain_trees.rst section 9).
+GRT_SLEW_MARGIN ?= 10
+GRT_CAP_MARGIN  ?= 10
 
 # Setup margin in ns of the repair pass's timing repair (the other stages
 # keep SETUP_SLACK_MARGIN). On u1 the repair pass closed setup at +0.006 ns

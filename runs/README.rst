@@ -98,6 +98,12 @@ u1         250eb8b   global rt.  +0.006 ns  0         +0.28/+0.02  424       -- 
 u1         250eb8b   routed      -0.790 ns  -119.4    +0.24/+0.01  424       0      0.948 mm2   gain_trees.rst
 u1e        367223c   det. route  --         --        --           --        62     --          segbuf_pocket.rst
 u3         367223c   global rt.  +0.001 ns  0         +0.32/+0.05  359       --     --          gain_trees.rst
+u3         367223c   routed      -1.232 ns  -220.9    +0.33/+0.04  359       0      0.942 mm2   gain_trees.rst
+u4         367223c   global rt.  +0.323 ns  0         +0.32/+0.05  373       --     --          gain_trees.rst
+u4         367223c   routed      -0.918 ns  -30.6     +0.35/+0.05  373       0      --          gain_trees.rst
+u5         367223c   global rt.  +0.495 ns  0         +0.32/+0.05  328       --     --          gain_trees.rst
+u5         367223c   routed      -0.594 ns  -27.9     +0.17/-0.03  328       0      0.947 mm2   gain_trees.rst
+w1         7a63273   global rt.  -0.005 ns  -0.005    +0.28/+0.02  737       --     --          gain_trees.rst
 =========  ========  ==========  =========  ========  ===========  ========  =====  ==========  ==================
 
 Runs ``fz``, ``h1``, ``h3``, ``s80``, ``s65`` and ``s66`` are on the frozen outline; their global-route
@@ -120,8 +126,13 @@ trees only for nets of 1,000 loads or more and estimates the resize
 step's wires with the fitted values, ``u2`` (from ``s66``'s global
 placement) takes the fitted values alone; both place diodes at 0.6 of an
 antenna limit on the diode pass.
-``u3`` is ``u1``'s flow with gain trees kept from 500 loads, run to its
-last global-route pass. ``u1e`` is the full-form post-route ECO on ``u1`` with only the repair's
+``u3`` is ``u1``'s flow with gain trees kept from 500 loads, routed and
+signed off. ``u4`` and ``u5`` route ``u3``'s tree database again with a
+0.5 ns setup margin on the repair pass, ``u5`` also with 10% slew and
+capacitance margins; ``u4``'s routed row is from ``signoff run --only
+timing,antenna`` alone. ``w1`` is the RTL with the restart register from
+synthesis with the flow of commit 7a63273 (no repair-pass margins), run to
+its last global-route pass. ``u1e`` is the full-form post-route ECO on ``u1`` with only the repair's
 cells moving, stopped in its eighteenth detailed-route iteration (its DRC
 column: violations after the sixteenth).
 ``h2`` stopped in the tree stage's

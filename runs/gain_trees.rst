@@ -307,3 +307,70 @@ the settings registers' read multiplexer
 endpoints; ``u3`` -1.004 ns, ``u1`` not failing). Slew pins at ss 2,788,
 capacitance 12, antenna nets 240, clock-pin slew at tt 153.1 ps on 4 pins,
 hold +0.047 ns at ff.
+
+10. A restart register of its own (RTL, run ``w1``)
+---------------------------------------------------
+
+In ``u1`` and ``u3`` about 5 ns of every failing accumulator-enable path
+lay in the channel, because synthesis took the channel's ``restart``
+output from the end of the strobe's fanout tree. The RTL now forms
+``restart`` from a second copy of the strobe register, stored inverted so
+that synthesis keeps it (``doc/design_review.rst`` section 7). The
+synthesized netlist has the copy in each channel (``dfstp_1``), and 86,871
+cells against 86,903.
+
+``w1`` runs that RTL from synthesis with the flow's defaults of commit
+7a63273 (no setup, slew or capacitance margin on the repair pass) to its
+last global-route pass, at 2 threads. Its placement is its own, not
+``s66``'s.
+
+==================================  ==============  ==============
+Figure                              ``u1``          ``w1``
+==================================  ==============  ==============
+Repair pass, setup before (TNS)     -0.837 (-69.1)  -1.324 (-32.0)
+Repair pass, setup / hold ff after  +0.006/+0.022   -0.005/+0.020
+Repair pass, cells edited           482             626
+Overflow: repair, diode, last pass  425, 435, 424   983, 528, 737
+Wire of the last pass               6.007 m         6.382 m
+Diodes of the diode pass            1,798           1,822
+==================================  ==============  ==============
+
+A probe on ``w1``'s tree database (ss liberty, fitted placement estimate,
+one thread, probe script not kept) found no accumulator-enable path from a
+channel any more. The worst of them now starts at the time base's slot
+counter (``u_time_base.cur_slot[0]`` to ``u_loop/loop_acc[397]/DE``,
+-0.467 ns on that estimate): six buffers of the counter's fanout tree
+in ``u_loop`` (2.2 ns), the decode of the serviced slot (5.5 ns)
+and a chain of eight buffers to the enables (2.6 ns). The repair pass met
+it on its own estimate. The repair pass's overflow is more than twice
+``u1``'s with the same flow settings; the cause was not read. ``w1`` was
+not routed.
+
+``u5`` was signed off in full (``make signoff`` with ``SIGNOFF_BUILD=0``,
+``runs/signoff.csv``): SIGNOFF FAIL with 26 checks passed; antenna, slack
+and electrical fail, the sign-off's clock checks pass.
+
+==================================  ========================  ========================
+Figure                              ``u1``                    ``u5``
+==================================  ========================  ========================
+Setup at ss (endpoints, total)      -0.790 ns (316, -119.4)   -0.594 ns (128, -27.9)
+Hold at ss / tt / ff                +0.238/+0.045/+0.010      +0.172/+0.022/-0.025
+Slew pins at ss / tt / ff           2,582 / 7 / 0             1,131 / 24 / 0
+Capacitance pins at ss / tt / ff    16 / 11 / 5               7 / 2 / 1
+Antenna nets                        251                       257
+Skew at ss / ff (own check)         0.565 / 0.236 ns          0.730 / 0.260 ns
+Insertion at ss, largest / mean     3.718 / 3.420 ns          3.691 / 3.280 ns
+Offsets within 0.15 ns of plan      16 of 18                  16 of 18
+Routed wire                         4.44 m                    4.44 m
+Static drop, VDD                    0.53%                     0.62%
+==================================  ========================  ========================
+
+The accumulator enables are at -0.339 ns (104 endpoints); the worst path
+is the settings registers' read multiplexer (-0.594 ns, 14 endpoints).
+The hold miss at ff is 8 scan-shift endpoints between channels
+(``g_chan[5]`` ``dump_sums[105]`` to ``g_chan[7]`` ``dump_sums[17]/SCD``),
+which the repair pass had at +0.047 ns on its estimate. The skew at ss
+rose with ``u3``'s tree database (``u3`` 0.617 ns); its registers were
+not read. The margins are now the flow's defaults (``GRT_SETUP_MARGIN``
+0.5, ``GRT_SLEW_MARGIN`` and ``GRT_CAP_MARGIN`` 10).
+Layout picture of ``u5``: ``runs/u5_route.png``.
