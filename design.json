@@ -44,7 +44,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload +case=workload",
                  "+test=case +case=fullscale",
-                 "+test=case +case=four_epochs",
+                 "+test=page_end_reset +case=four_epochs",
                  "+test=case +case=offset_change +early",
                  "+test=case +case=closed_loop",
                  "+test=case +case=short_delay",

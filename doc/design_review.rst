@@ -130,8 +130,9 @@ its outcome for the design as specified here.
        later one resends a delivered page.
      - Serious
      - The drain runs only while a page waits; the page stops waiting once
-       its last word has left the FIFO on the stream (spec 7.4, 8.2).
-     - ``+test=reset_pl``
+       the stream has taken its last word (spec 7.4, 8.2, and section 8
+       below).
+     - ``+test=reset_pl``, ``+test=page_end_reset``
    * - SR-3
      - The core reset clears the FIFO read side asynchronously while
        ``axis_out`` loads from it, so a mixed word can leave as valid data.
@@ -658,7 +659,58 @@ The table gives the change with what was checked, then each finding.
        hierarchical names that the netlist does not keep.
      - Open
 
-8. Open items
+8. Page-end review
+==================
+
+A stream reset that fell just after the stream took the last word of a page
+sent the whole page again, and ``PAGES_DONE`` counted it once. The write
+side learned that the page had left only from the FIFO reading empty in two
+cycles running with the stream-reset flag low. The reset clears the read
+pointer, and since a page is a multiple of 32 words the cleared pointer
+reads as empty too. When the flag arrived first or in the same cycle as the
+last pointer, the page stayed waiting and the drain restarted it from word
+0. The change, made after RTL freeze, keeps the fact that the last word was
+taken in a register that the stream reset does not clear. The table gives
+the change with what was checked, then each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Change
+     - ``axis_out`` marks the word that ends a page (``m_axis_tlast`` of
+       transmitter 3). When the stream takes it, the FIFO's read side flips
+       a toggle that has no reset and is cleared only while the core is in
+       reset, through a synchronizer of its own. The toggle crosses into
+       ``clk_core`` in two stages and its change ends the page
+       (``drain_done``). The stream-alive flag now crosses in four stages
+       instead of two, so the toggle always arrives first. The drain no
+       longer reads the FIFO count to end a page.
+     - --
+     - ``+test=page_end_reset`` asserts ``rst_pl_n`` from 0.5 to 39 ns after
+       the edge that takes a page's last word, in steps of 3.5 ns over
+       twelve page ends, and once a ``clk_pl`` cycle before that word. On
+       the RTL before the change it failed at 0.5, 4.0, 7.5, 11.0 and
+       14.5 ns, each time with the whole page of 512 words sent again, and
+       stopped after five errors. On the new RTL it passes in 22 s of
+       Verilator.
+     - ``+test=page_end_reset``, ``+test=reset_pl``
+   * - PE-1
+     - The new run replaced ``+test=case +case=four_epochs``, because
+       sign-off allows twelve bench runs. The new run streams the same
+       three pages whole, word by word against the model, but with stream
+       resets at each page end and a core reset between passes, so the
+       case is no longer run without resets.
+     - Minor
+     - Accepted. ``+test=reset_pl`` also runs ``four_epochs``.
+     - --
+
+9. Open items
 =============
 
 Items whose covering run has not passed yet are listed in the README's table

@@ -531,9 +531,14 @@ read before they are written again.
 ``rst_pl_n`` drops ``m_axis_tvalid`` at once. The core side learns of it
 through a synchronized flag, stops the drain's writes and clears the FIFO's
 write side synchronously. If a page is waiting, the drain then restarts at
-word 0 of that page; if none is waiting, nothing is sent. The FIFO write
-pointer crosses back through two more stages than the flag, so the read side
-never sees a stale pointer after either reset.
+word 0 of that page; if none is waiting, nothing is sent. A page stops
+waiting when the stream takes its last word, which the stream side reports
+through a toggle that the stream reset does not clear. The flag crosses
+into ``clk_core`` through two more stages than the toggle, so a page whose
+last word was taken before the reset is never sent again, and a page whose
+last word was not taken is sent again whole. The FIFO write pointer crosses
+back through two more stages than the flag, so the read side never sees a
+stale pointer after either reset.
 
 8.3 Ring reset alone
 --------------------

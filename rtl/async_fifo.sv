@@ -12,11 +12,13 @@ module async_fifo #(
     input  logic [WIDTH-1:0]         wr_data,
     output logic [$clog2(DEPTH):0]   wr_count,
     output logic                     wr_flush,
+    output logic                     wr_page_taken,
 
     input  logic                     rd_clk,
     input  logic                     rd_rst_n,
     input  logic                     rd_en,
     input  logic                     rd_held,
+    input  logic                     rd_page_end,
     output logic [WIDTH-1:0]         rd_data,
     output logic                     rd_valid,
     output logic                     rd_flush
@@ -42,6 +44,8 @@ module async_fifo #(
     logic [PTR_BITS-1:0]  wr_binary;
     logic [PTR_BITS-1:0]  rd_gray_wr;
     logic                 rd_alive_wr;
+    logic                 page_toggle_wr;
+    logic                 page_seen;
 
     logic                 rd_alive;
     logic [PTR_BITS-1:0]  rd_gray;
@@ -50,6 +54,8 @@ module async_fifo #(
     logic [PTR_BITS-1:0]  wr_gray_rd;
     logic                 wr_alive_rd;
     logic [ADDR_BITS-1:0] rd_addr;
+    logic [1:0]           core_alive_rd;
+    logic                 page_toggle;
 
     // ------------------------------------------------------------------------
     // Write side
@@ -65,9 +71,12 @@ module async_fifo #(
         .out_sync (rd_gray_wr)
     );
 
+    // The stream-alive flag crosses two stages behind the page-end toggle,
+    // so the write side learns that a page's last word was taken before it
+    // sees a stream reset that came after.
     sync_bits #(
         .WIDTH  (1),
-        .STAGES (2)
+        .STAGES (4)
     ) u_rd_alive_sync (
         .clk      (wr_clk),
         .rst_n    (wr_rst_n),
@@ -75,9 +84,28 @@ module async_fifo #(
         .out_sync (rd_alive_wr)
     );
 
-    assign wr_flush  = !rd_alive_wr;
-    assign wr_binary = to_binary(wr_gray);
-    assign wr_count  = wr_binary - to_binary(rd_gray_wr);
+    sync_bits #(
+        .WIDTH  (1),
+        .STAGES (2)
+    ) u_page_sync (
+        .clk      (wr_clk),
+        .rst_n    (wr_rst_n),
+        .in_async (page_toggle),
+        .out_sync (page_toggle_wr)
+    );
+
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            page_seen <= 1'b0;
+        end else begin
+            page_seen <= page_toggle_wr;
+        end
+    end
+
+    assign wr_flush      = !rd_alive_wr;
+    assign wr_page_taken = page_toggle_wr != page_seen;
+    assign wr_binary     = to_binary(wr_gray);
+    assign wr_count      = wr_binary - to_binary(rd_gray_wr);
 
     // The writer keeps its own count of free words, so no full check here
     always_ff @(posedge wr_clk or negedge wr_rst_n) begin
@@ -134,6 +162,18 @@ module async_fifo #(
     assign rd_addr  = rd_binary[ADDR_BITS-1:0] + ADDR_BITS'(rd_held);
     assign rd_data  = storage[rd_addr];
     assign rd_valid = rd_count > PTR_BITS'(rd_held);
+
+    // Page-end toggle. A stream reset must not clear it, since it carries
+    // the one fact that the reset would destroy, so it has no reset and is
+    // cleared by the core-in-reset flag on a synchronizer of its own.
+    always_ff @(posedge rd_clk) begin
+        core_alive_rd <= {core_alive_rd[0], wr_alive};
+        if (!core_alive_rd[1]) begin
+            page_toggle <= 1'b0;
+        end else if (rd_en && rd_page_end && !rd_flush) begin
+            page_toggle <= !page_toggle;
+        end
+    end
 
     // The pointer moves only when the stream takes a word
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin

@@ -10,6 +10,7 @@ module axis_out #(
 
     output logic        fifo_rd_en,
     output logic        fifo_rd_held,
+    output logic        fifo_rd_page_end,
     input  logic [31:0] fifo_rd_data,
     input  logic        fifo_rd_valid,
     input  logic        fifo_rd_flush,
@@ -57,9 +58,10 @@ module axis_out #(
     assign load_cut  = free && stopped && word != 8'd0;
 
     // The pins hold the FIFO head, whose pointer moves when it is taken
-    assign from_fifo    = m_axis_tvalid && !m_axis_tuser[0] && !cutting;
-    assign fifo_rd_held = from_fifo;
-    assign fifo_rd_en   = from_fifo && m_axis_tready;
+    assign from_fifo        = m_axis_tvalid && !m_axis_tuser[0] && !cutting;
+    assign fifo_rd_held     = from_fifo;
+    assign fifo_rd_en       = from_fifo && m_axis_tready;
+    assign fifo_rd_page_end = m_axis_tlast && m_axis_tuser[2:1] == 2'd3;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

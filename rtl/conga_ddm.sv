@@ -656,6 +656,8 @@ module conga_ddm #(
     logic [31:0] fifo_wr_data;
     logic [4:0]  fifo_wr_count;
     logic        fifo_wr_flush;
+    logic        fifo_page_taken;
+    logic        fifo_rd_page_end;
     logic        fifo_rd_en;
     logic        fifo_rd_held;
     logic [31:0] fifo_rd_data;
@@ -678,7 +680,8 @@ module conga_ddm #(
         .fifo_wr_en     (fifo_wr_en),
         .fifo_wr_data   (fifo_wr_data),
         .fifo_wr_count  (fifo_wr_count),
-        .fifo_wr_flush  (fifo_wr_flush)
+        .fifo_wr_flush  (fifo_wr_flush),
+        .fifo_page_taken(fifo_page_taken)
     );
 
     async_fifo #(
@@ -691,10 +694,12 @@ module conga_ddm #(
         .wr_data       (fifo_wr_data),
         .wr_count      (fifo_wr_count),
         .wr_flush      (fifo_wr_flush),
+        .wr_page_taken (fifo_page_taken),
         .rd_clk        (clk_pl),
         .rd_rst_n      (pl_rst_n),
         .rd_en         (fifo_rd_en),
         .rd_held       (fifo_rd_held),
+        .rd_page_end   (fifo_rd_page_end),
         .rd_data       (fifo_rd_data),
         .rd_valid      (fifo_rd_valid),
         .rd_flush      (fifo_rd_flush)
@@ -707,6 +712,7 @@ module conga_ddm #(
         .rst_n              (pl_rst_n),
         .fifo_rd_en         (fifo_rd_en),
         .fifo_rd_held       (fifo_rd_held),
+        .fifo_rd_page_end   (fifo_rd_page_end),
         .fifo_rd_data       (fifo_rd_data),
         .fifo_rd_valid      (fifo_rd_valid),
         .fifo_rd_flush      (fifo_rd_flush),

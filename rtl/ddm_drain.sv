@@ -21,7 +21,8 @@ module ddm_drain #(
     output logic             fifo_wr_en,
     output logic [31:0]      fifo_wr_data,
     input  logic [4:0]       fifo_wr_count,
-    input  logic             fifo_wr_flush
+    input  logic             fifo_wr_flush,
+    input  logic             fifo_page_taken
 );
 
     localparam logic [4:0] LAST_TAP = 5'(NUM_TAPS - 1);
@@ -79,23 +80,11 @@ module ddm_drain #(
     // Page end
     // ------------------------------------------------------------------------
 
-    // The page is done once the stream has taken its last word, which the
-    // write side sees as an empty FIFO. A stream reset clears the read
-    // pointer at once, and its jump can read as empty for one cycle before
-    // the flag, which crosses in as many stages, stops the drain. The FIFO
-    // must therefore read empty in two cycles running.
-    logic empty_before;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            empty_before <= 1'b0;
-        end else begin
-            empty_before <= fifo_wr_count == 5'd0;
-        end
-    end
-
-    assign drain_done = page_waiting && issued && !port_valid && !read_valid && !fifo_wr_en
-                        && fifo_wr_count == 5'd0 && empty_before && !fifo_wr_flush;
+    // The stream side reports the taking of a page's last word through a
+    // toggle that a stream reset leaves alone, and that report always
+    // arrives ahead of the stream-reset flag. The FIFO count cannot serve,
+    // because a cleared read pointer reads as empty too.
+    assign drain_done = page_waiting && issued && fifo_page_taken;
 
     // A stream reset restarts the page from word 0
     always_ff @(posedge clk or negedge rst_n) begin

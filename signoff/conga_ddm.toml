@@ -55,8 +55,8 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_ring.hs_req", "u_cfg_regs.hs_ack", "u_fifo.wr_gray", "u_fifo.rd_gray"]
-reason = "four-phase request and acknowledge of the ring handshake, and the Gray pointers of the DDM FIFO, each through its own two-flop synchronizer"
+from   = ["u_cfg_ring.hs_req", "u_cfg_regs.hs_ack", "u_fifo.wr_gray", "u_fifo.rd_gray", "u_fifo.page_toggle"]
+reason = "four-phase request and acknowledge of the ring handshake, the Gray pointers of the DDM FIFO and its page-end toggle, each through its own synchronizer of two or more flops"
 
 [[crossing]]
 scheme = "reset"

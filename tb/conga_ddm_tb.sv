@@ -1558,6 +1558,138 @@ module conga_ddm_tb;
   endtask
 
   // ==========================================================================
+  // Stream reset at a page end
+  // ==========================================================================
+
+  // A three-page case (four_epochs) gives twelve page ends in four passes,
+  // each pass started from a core reset.
+  localparam int  PAGE_END_PASSES  = 4;
+  localparam real PAGE_END_STEP_NS = 3.5;
+
+  // Returns at the falling clk_pl edge with word index on the stream, so that
+  // the next rising edge takes it
+  task automatic wait_word_on_bus(input int index, input real timeout_ns, input string what);
+    wait_words(index, timeout_ns, what);
+    while (u_stream.pointer == index && !m_axis_tvalid)
+      @(negedge clk_pl);
+    if (u_stream.pointer != index)
+      fail($sformatf("%s: stream at word %0d, past word %0d", what, u_stream.pointer, index));
+  endtask
+
+  // Nothing may follow a page end until the next page has had its look,
+  // which needs the first segment after the next millisecond boundary. The
+  // monitor is held off while stray words pass, so that a page sent twice
+  // gives one failure here and the sweep goes on.
+  task automatic expect_quiet(input int page, input string label);
+    int          last_sample;
+    real         limit;
+    int          words;
+    logic [35:0] first;
+    real         first_ns;
+
+    last_sample = (page + 2) * MS_SAMPLES;
+    limit       = $realtime + 30.0e3;
+    words       = 0;
+    first       = '0;
+    first_ns    = 0.0;
+    while ((u_fe.busy && u_fe.sent < last_sample) || $realtime < limit || m_axis_tvalid) begin
+      @(negedge clk_pl);
+      if (m_axis_tvalid) begin
+        u_stream.enabled = 0;
+        if (words == 0) begin
+          first    = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+          first_ns = $realtime;
+        end
+        words++;
+      end
+    end
+    u_stream.enabled = 1;
+    if (words > 0)
+      fail($sformatf("%s: %0d words sent from %0.1f ns, before page %0d was finished, the first %s (word 0 of page %0d is %s)",
+                     label, words, first_ns, page + 1, u_stream.describe(first), page,
+                     u_stream.describe(u_stream.expected[page * page_words])));
+  endtask
+
+  task automatic test_page_end_reset();
+    int    pages;
+    int    page_end;
+    int    count;
+    int    restarts;
+    real   delay;
+    string label;
+
+    load_case(case_name);
+    watchdog_ns = PAGE_END_PASSES * (n_samples * 5.5 * core_period_ns + 0.5e6) + 1.0e6;
+    reset_all();
+    check_id();
+    check_case_size();
+    pages = n_words / page_words;
+    if (pages < 2) begin
+      fail($sformatf("case %s has fewer than two pages", case_name));
+      finish_bench();
+    end
+    ready_mode = READY_HIGH;
+    count      = 0;
+
+    for (int pass = 0; pass < PAGE_END_PASSES; pass++) begin
+      // the case again from a core reset
+      if (pass > 0) begin
+        @(posedge clk_core);
+        #1.0;
+        rst_core_n = 1'b0;
+        #(41 * core_period_ns);
+        rst_core_n = 1'b1;
+        shadow_reset();
+        repeat (6) @(negedge clk_ring);
+        while (u_stream.after_core_reset)
+          @(negedge clk_pl);
+      end
+      apply_setup();
+      start_traffic();
+
+      for (int p = 0; p < pages; p++) begin
+        page_end = (p + 1) * page_words;
+
+        // early reset, page sent again
+        if (pass == 0 && p == 0) begin
+          wait_word_on_bus(page_end - 2, n_samples * 5.5 * core_period_ns, "page 0 before the early stream reset");
+          @(posedge clk_pl);
+          #1.0;
+          restarts = u_stream.stream_restarts;
+          stream_reset(PL_RESET_NS);
+          note("stream reset one clk_pl cycle before the last word of page 0");
+          if (u_stream.pointer != 0 || u_stream.stream_restarts != restarts + 1)
+            fail($sformatf("early stream reset left the stream at word %0d, not at the page start", u_stream.pointer));
+          wait_words(page_end - 1, 100.0e3, "page 0 sent again after the early stream reset");
+        end
+
+        // The delays after the edge that takes the last word run from 0.5 to
+        // 39 ns, clear of the clk_pl edges at 0, 20 and 40 ns, where the
+        // simulator may order reset and edge either way.
+        delay = 0.5 + PAGE_END_STEP_NS * count;
+        label = $sformatf("stream reset %0.1f ns after page %0d, pass %0d", delay, p, pass);
+        wait_word_on_bus(page_end - 1, n_samples * 5.5 * core_period_ns, $sformatf("page %0d, pass %0d", p, pass));
+        @(posedge clk_pl);
+        #(delay);
+        stream_reset(PL_RESET_NS);
+        note(label);
+        expect_quiet(p, label);
+        expect_reg(STATUS, 32'h1, label);
+        expect_reg(PAGES_DONE, 32'(p + 1), label);
+        expect_reg(PAGES_DROPPED, 32'h0, label);
+        count++;
+      end
+      wait_traffic();
+    end
+
+    // last pass against the whole case
+    if (u_stream.pointer != n_words)
+      fail($sformatf("%0d stream words, expected %0d", u_stream.pointer, n_words));
+    check_end_registers();
+    note($sformatf("%0d stream resets at page ends, %0d stream words compared in the last pass", count, u_stream.pointer));
+  endtask
+
+  // ==========================================================================
   // Front end: cadence and AGC
   // ==========================================================================
 
@@ -1720,15 +1852,16 @@ module conga_ddm_tb;
 
     watchdog_ns = 20.0e6;
     case (test_name)
-      "workload":     test_case(1);
-      "case":         test_case(0);
-      "reset_core":   test_core_reset();
-      "reset_pl":     test_stream_reset();
-      "reset_ring":   test_ring_reset();
-      "ring":         test_ring();
-      "resets_min":   test_min_resets();
-      "front_end":    test_front_end();
-      default:        fail($sformatf("unknown test '%s'", test_name));
+      "workload":       test_case(1);
+      "case":           test_case(0);
+      "reset_core":     test_core_reset();
+      "reset_pl":       test_stream_reset();
+      "reset_ring":     test_ring_reset();
+      "ring":           test_ring();
+      "resets_min":     test_min_resets();
+      "page_end_reset": test_page_end_reset();
+      "front_end":      test_front_end();
+      default:          fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_bench();
   end
