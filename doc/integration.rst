@@ -202,7 +202,7 @@ section 8).
 ================  ==================  ===================================================
 Reset             Minimum length      Clears
 ================  ==================  ===================================================
-``rst_core_n``    500 ns (41 cycles)  All processing state and the registers; ``RUN``
+``rst_core_n``    500 ns              All processing state and the registers; ``RUN``
                                       drops, no page waits, the segment buffer's written
                                       flags clear. The stream completes the open DDM
                                       with cut words. The SRAM contents are kept but
@@ -216,8 +216,11 @@ Reset             Minimum length      Clears
 ================  ==================  ===================================================
 
 While the core is in reset the ring node refuses every access visibly
-(interface specification, section 2). With ``test_mode`` at 1 the
-synchronizers pass the reset pins straight through.
+(interface specification, section 2). The ring node drops the bytes that
+arrive at the first two ``clk_ring`` edges after ``rst_ring_n`` is
+released, so the first frame must start at the third edge or later
+(specification, section 8.3). With ``test_mode`` at 1 the synchronizers
+pass the reset pins straight through.
 
 7. Scan
 =======

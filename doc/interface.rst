@@ -38,9 +38,9 @@ core is in reset, or before ``RUN`` is set, samples are ignored.
 
 The AGC counts the magnitude bits of I and Q of each antenna over every
 millisecond of accepted samples (0 to 32,736). At each millisecond boundary
-a count above 12,000 lowers the gain code by one (not below 0), and a count
-below 9,000 raises it by one (not above 63). The target is about one third
-of the samples at magnitude 3.
+after sample 0, a count above 12,000 lowers the gain code by one (not below
+0), and a count below 9,000 raises it by one (not above 63). The target is
+about one third of the samples at magnitude 3.
 
 1.2 East: payload stream
 ------------------------
@@ -68,8 +68,9 @@ words in the order tap, bin (word index tap x 8 + bin), with
 cycle after its release.
 
 A cut word (``m_axis_tuser[0]`` = 1) has data 0. Cut words appear only after
-a core reset, completing a DDM that was open on the stream (spec section
-8.1). The transmitter number identifies every DDM, including a cut one.
+a core reset, completing a DDM that was open on the stream (specification,
+section 8.1). The transmitter number identifies every DDM, including a cut
+one.
 
 1.3 North: configuration ring
 -----------------------------
@@ -160,9 +161,9 @@ acknowledged and changes nothing.
 All registers are 32 bits and lie in the ``clk_core`` domain. Reads return
 the value last written (not yet in effect, for a pending setting), masked to
 its fields, and 0 at unused addresses. Any write to ``REP_SEL`` while
-running marks a channel change, even to the same channel; while it is
-pending, new offsets and Doppler words for that replica also wait for the
-page start.
+running marks a channel change, even to the same channel. While the change
+is pending, the offset and Doppler word of that replica wait for the page
+start as well, including values written before it that were still pending.
 
 3.1 Global registers
 --------------------
@@ -173,10 +174,14 @@ The global registers are listed below.
 Address  Name                Type  Reset       Fields
 =======  ==================  ====  ==========  ================================
 0x00     ``ID``              RO    see text    {16'hDD30, 8'h01, 8'(NUM_TAPS)}
-0x01     ``CONTROL``         RW    0           Bit 0 ``RUN``: set only; cleared
-                                               by the core reset alone
+0x01     ``CONTROL``         RW    0           Bit 0 ``RUN``, set by writing 1
+                                               and cleared only by the core
+                                               reset. Reads return ``RUN`` as
+                                               it stands.
 0x02     ``LOOKS``           RW    1000        Bits 9:0, looks per page, 1 to
-                                               1,000; other values are ignored
+                                               1,000. A write whose bits 9:0
+                                               are 0 or above 1,000 is
+                                               ignored.
 0x03     ``DOPPLER_STEP``    RW    2           Bits 5:0, bin spacing in 250 Hz
 0x04     ``LOOP_GAIN``       RW    0x120C0E08  Bits 4:0 KP_C, 12:8 KI_C,
                                                20:16 KP_D, 28:24 KI_D
@@ -225,6 +230,7 @@ Address        Name             Type  Reset  Fields
 0x42 + 4r      ``REP_DOPPLER``  RW    0      Specular carrier word, signed
 =============  ===============  ====  =====  =================================
 
-The settings take effect as in spec section 5.1: a channel change with its
-offset and Doppler word at the next page start, other changes at the next
-millisecond boundary, and anything written before ``RUN`` at sample 0.
+The settings take effect as in the specification, section 5.1: a channel
+change with its offset and Doppler word at the next page start, other
+changes at the next millisecond boundary, and anything written before
+``RUN`` at sample 0.

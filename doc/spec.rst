@@ -114,15 +114,15 @@ counted.
 The accepted samples are numbered *s* = 0, 1, 2, ... from the first sample
 after ``RUN`` is set. The counters below follow from *s*.
 
-===========================  ===============================  ================
-Quantity                     Definition                       Range
-===========================  ===============================  ================
-Segment number *n*           floor(*s* / 1023)                0 and up
-Segment index *q*            *n* mod 16                       0 to 15
-Millisecond *M*              floor(*s* / 16368)               0 and up
-Millisecond boundary         first sample of millisecond *M*  *s* mod 16368 = 0
-Look in page *L*             *M* mod ``LOOKS``, see 7.3        0 to LOOKS - 1
-===========================  ===============================  ================
+=====================  ===============================================  ==================
+Quantity               Definition                                       Range
+=====================  ===============================================  ==================
+Segment number *n*     floor(*s* / 1023)                                0 and up
+Segment index *q*      *n* mod 16                                       0 to 15
+Millisecond *M*        floor(*s* / 16368)                               0 and up
+Millisecond boundary   first sample of millisecond *M*                  *s* mod 16368 = 0
+Look in page *L*       Milliseconds since the page start (section 7.3)  0 to ``LOOKS`` - 1
+=====================  ===============================================  ==================
 
 2.2 Sample coding
 -----------------
@@ -192,6 +192,12 @@ boundary. At its start sample the channel takes
 A channel that has never started counts as PRN 1 with phase (0, 0, 0).
 
 A stopped or never started channel has phi = (0, 0, 0) and makes no dumps.
+
+A start or a stop drops a dump of the channel that has not yet been served
+(section 4.1). A start also drops the results of a served dump that have
+not yet taken effect, although ``CH_PROMPT`` still takes its IP and QP.
+After a stop such results still take effect. A stop keeps N, B and D
+(section 4.3).
 
 3.2 Per sample
 --------------
@@ -287,7 +293,8 @@ through the ring at any time and take effect at a sample boundary as below.
 * A write to ``REP_SEL`` while running marks a channel change. The new
   channel, and the offset and Doppler word written last, take effect together
   at the next page start (section 7.3), so that every DDM holds one
-  transmitter.
+  transmitter. An offset or Doppler word that is still pending when
+  ``REP_SEL`` is written also waits for that page start.
 * Otherwise a new offset or Doppler word takes effect at the next
   millisecond boundary.
 
@@ -305,10 +312,11 @@ aligned to the top of the 32-bit fraction. The replica chip is CA(prn_c, i_r(s))
 The replica takes a new bit at sample 0, at the first sample of each
 replica code period, and at every sample at which a new channel, a new
 offset (even one that leaves *m_r* unchanged) or a start or stop of its
-channel takes effect. A Doppler-only change takes no bit. At each such
-sample *t*
-the replica takes its bit for the epoch, with (N, B, D) of its channel as in
-effect at *t*:
+channel takes effect. A Doppler-only change takes no bit. An offset equal
+to the one in effect is not a new offset, and a channel change to the
+channel already followed takes no bit unless it brings a new offset. At
+each such sample *t* the replica takes its bit for the epoch, with (N, B, D)
+of its channel as in effect at *t*:
 
 * age = (N - *m_r*) mod 1024,
 * if D > 0 and age < D, the bit of row *m_r* mod 1024 (a decided epoch),
@@ -389,13 +397,16 @@ segment index *q*, the phase index is
     P = ((b - 4) * q * STEP) mod 64
 
 with ``STEP`` = ``DOPPLER_STEP`` as it stands when the engine starts
-segment 0 of millisecond *M*, within 300 core cycles after sample 16,368
-*M* + 1,023; it applies to all 16 segments of *M*. A write that lands in
-that window may or may not apply to *M*. The bin offset is (b - 4) x STEP x 250 Hz,
-about the specular Doppler of the row. The rotation table holds
-C64[P] = round(128 cos(2 pi P / 64)) and S64[P] = C64[(P - 16) mod 64]. The
-quarter wave Q[0..16] below gives every entry by symmetry (C64[P] = Q[P] for
-P <= 16, -Q[32-P] for P <= 32, -Q[P-32] for P <= 48, Q[64-P] above).
+segment 0 of millisecond *M*. The rows work two samples behind the front
+end, so segment 0 is complete once sample 16,368 *M* + 1,024 has been
+accepted, and the engine starts it within 300 core cycles after that
+sample. ``STEP`` applies to all 16 segments of *M*, and a write that lands
+in that window may or may not apply to *M*. The bin offset is
+(b - 4) x STEP x 250 Hz, about the specular Doppler of the row. The rotation
+table holds C64[P] = round(128 cos(2 pi P / 64)) and
+S64[P] = C64[(P - 16) mod 64]. The quarter wave Q[0..16] below gives every
+entry by symmetry (C64[P] = Q[P] for P <= 16, -Q[32-P] for P <= 32,
+-Q[P-32] for P <= 48, Q[64-P] above).
 
 ====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 j     0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15   16
@@ -439,7 +450,9 @@ the word read (16-bit sums, two's complement).
 
 The engine measures the cycles from the first segment-buffer read of each
 segment to its last coherent write and keeps the largest in
-``ENGINE_CYCLES``.
+``ENGINE_CYCLES``. The figure includes the reads that load tap 0 and the
+rotation pipeline, so with no read held back by the segment writer it is
+776 at 16 taps (1,352 at 28), eight cycles more than the ring alone.
 
 7. Power stage, pages and drain
 ===============================
@@ -500,7 +513,7 @@ running.
 ================  ==================  ==========================================
 Reset             Minimum length      Longest path it must clear
 ================  ==================  ==========================================
-``rst_core_n``    500 ns (41 cycles)  Core-in-reset flag into ``clk_ring`` (two
+``rst_core_n``    500 ns              Core-in-reset flag into ``clk_ring`` (two
                                       stages at 100 ns) and the FIFO flag into
                                       ``clk_pl``
 ``rst_pl_n``      200 ns (10 cycles)  Stream-reset flag into ``clk_core`` and
@@ -518,12 +531,14 @@ segment buffer are cleared, no page waits, and the rest of the page being
 drained is abandoned. The next DDM on the stream is transmitter 0 of a new
 page. The stream side learns of the core reset through a synchronized flag,
 which first stops ``axis_out`` loading from the FIFO and then clears the
-FIFO's read side synchronously. ``axis_out`` completes the word it holds. If
-a DDM is open on the stream (some of its words sent, not its last), it fills
-the rest of that DDM with words of data 0 flagged as cut, carrying the same
-transmitter number and ending in ``m_axis_tlast``, so every DDM on the
-stream has its full length. The SRAM contents are not cleared and are never
-read before they are written again.
+FIFO's read side synchronously. ``axis_out`` completes the word it holds.
+It can still load FIFO words at the two ``clk_pl`` edges that the flag
+takes to cross, so up to two more real words follow. If a DDM is then open
+on the stream (some of its words sent, not its last), it fills the rest of
+that DDM with words of data 0 flagged as cut, carrying the same transmitter
+number and ending in ``m_axis_tlast``, so every DDM on the stream has its
+full length. The SRAM contents are not cleared and are never read before
+they are written again.
 
 8.2 Stream reset alone
 ----------------------
@@ -547,6 +562,12 @@ stale pointer after either reset.
 held address, data and read word of the handshake have no reset, so a ring
 reset can never make the core apply a cleared word, and tracking and the
 configuration in the core are not disturbed.
+
+The node stays in reset for the first two ``clk_ring`` edges after
+``rst_ring_n`` rises, and the bytes that arrive at those edges are dropped.
+The rest of such a frame is forwarded without its start flag, so it is
+neither served by this node nor seen as a frame by the next. A frame must
+therefore start at the third edge after the release or later.
 
 8.4 Ring writes during a core reset
 -----------------------------------
