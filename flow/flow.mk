@@ -315,7 +315,8 @@ CHECK_ENV = CHECK_PLACED=$(CHECK_PLACED) \
     CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_1_floorplan.odb \
     CHECK_STAGE=$(CHECK_STAGE)
 OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
-FAULT_CASES = $(PROJECT_ROOT)/tests/cases/floorplan_rotated $(PROJECT_ROOT)/tests/cases/floorplan_met5 $(PROJECT_ROOT)/tests/cases/floorplan_chain_cut
+FAULT_CASES = $(PROJECT_ROOT)/tests/cases/floorplan_rotated $(PROJECT_ROOT)/tests/cases/floorplan_met5 $(PROJECT_ROOT)/tests/cases/floorplan_chain_cut \
+    $(PROJECT_ROOT)/tests/cases/scan_unstitched
 CHECK_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     $(wildcard $(SRAM_VIEW_DIR)/*.lib)
 
@@ -343,7 +344,7 @@ check-floorplan-fault:
 check-constraints:
 	@for mode in func shift; do \
 	    CHECK_DB=$(CHECK_PLACED) CHECK_SDC=$(PROJECT_ROOT)/constraints/conga_ddm.sdc \
-	    CHECK_MODE=$$mode CHECK_LIBS="$(CHECK_LIBS)" \
+	    CHECK_MODE=$$mode CHECK_LIBS="$(CHECK_LIBS)" CHECK_STAGE=$(CHECK_STAGE) \
 	        $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_constraints.tcl || exit 1; \
 	done
 
@@ -357,6 +358,14 @@ check-constraints-fault:
 	fi; \
 	grep -q "^FAIL sdc" $$log || { echo "FAULT CASE sdc_unmatched: no failure of 'sdc' ($$log)"; exit 1; }; \
 	echo "FAULT CASE sdc_unmatched: failed as expected on sdc"
+	@case=$(PROJECT_ROOT)/tests/cases/scan_unstitched; log=$(FLOW_LOGS)/check_scan_unstitched_sdc.log; \
+	if CHECK_DB=$(CHECK_PLACED) CHECK_SDC=$(PROJECT_ROOT)/constraints/conga_ddm.sdc CHECK_PATCH=$$case/patch.tcl \
+	    CHECK_MODE=shift CHECK_LIBS="$(CHECK_LIBS)" CHECK_STAGE=$(CHECK_STAGE) \
+	    $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_constraints.tcl > $$log 2>&1; then \
+	    echo "FAULT CASE scan_unstitched: the check passed, so it misses the fault"; exit 1; \
+	fi; \
+	grep -q "^FAIL open scan inputs" $$log || { echo "FAULT CASE scan_unstitched: no failure of 'open scan inputs' ($$log)"; exit 1; }; \
+	echo "FAULT CASE scan_unstitched: failed as expected on open scan inputs"
 
 # ---------------------------------------------------------------- reports
 # Placed timing at each corner alone, ideal clocks and estimated wires.

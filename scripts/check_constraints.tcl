@@ -7,6 +7,9 @@
 #   CHECK_SDC    constraints/conga_ddm.sdc, then any further files
 #   CHECK_MODE   func or shift
 #   CHECK_LIBS   Liberty files, space separated
+#   CHECK_STAGE  floorplan (chains not yet stitched), gpl or placed (the
+#                default)
+#   CHECK_PATCH  optional Tcl applied to the database before the SDC is read
 #
 # A name that matches nothing is only a warning to OpenSTA, so every warning
 # raised while the SDC is read counts as a failure here, save STA-469: the
@@ -24,6 +27,16 @@ foreach lib $::env(CHECK_LIBS) {
     read_liberty $lib
 }
 read_db $::env(CHECK_DB)
+set stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne "" ? $::env(CHECK_STAGE) : "placed"}]
+
+if {[info exists ::env(CHECK_PATCH)] && $::env(CHECK_PATCH) ne ""} {
+    puts "patch: $::env(CHECK_PATCH)"
+    if {[catch {source $::env(CHECK_PATCH)} message]} {
+        puts "FAIL patch: not applied: $message"
+        puts "CONSTRAINT CHECK FAIL"
+        exit 1
+    }
+}
 
 # ---------------------------------------------------------------- read the SDC
 set ::sdc_warnings {}
@@ -59,9 +72,10 @@ if {$read_failed} {
 }
 
 # ---------------------------------------------------------------- endpoints
-# Each kind of check_setup finding is read on its own. The SCD pins of flops
-# whose chains are not stitched yet have no driver, so they are counted
-# apart, and any other unconstrained endpoint fails.
+# Each kind of check_setup finding is read on its own. Open SCD pins are
+# counted apart, and any other unconstrained endpoint fails. The chains are
+# stitched right after global placement, so open SCD pins are only noted at
+# CHECK_STAGE floorplan and fail at gpl and every later stage.
 proc findings {option} {
     # The body runs in the scope of with_output_to_variable, so it is built here.
     with_output_to_variable report [list check_setup -verbose $option]
@@ -137,8 +151,13 @@ if {!$read_failed} {
     if {[llength $tied]} {
         puts "note: [llength $tied] clock pins are tied to a constant: [lrange $tied 0 3]"
     }
-    if {[llength $open_scan]} {
+    if {[llength $open_scan] && $stage eq "floorplan"} {
         puts "note: [llength $open_scan] SCD pins are open until the chains are stitched, and are not timed"
+    } elseif {[llength $open_scan]} {
+        puts "FAIL open scan inputs: [llength $open_scan] SCD pins at stage $stage, which follows the stitch, first [lrange $open_scan 0 3]"
+        incr failures
+    } else {
+        puts "PASS open scan inputs: none"
     }
 }
 

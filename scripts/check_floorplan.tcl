@@ -7,7 +7,8 @@
 #   CHECK_FLOORPLAN  database of the floorplan step, before taps
 #   CHECK_CONFIG     flow settings (flow/config.mk), then any overriding files
 #   CHECK_PATCH      optional Tcl applied to the placed database first
-#   CHECK_STAGE      gpl (cells not yet on rows) or placed, the default
+#   CHECK_STAGE      gpl (cells not yet on rows), placed (the default) or
+#                    floorplan (chains not yet stitched)
 #
 # Every rule prints PASS or FAIL. A missing or unreadable input fails, and
 # so do a patch that does not apply and a chain trace that stops. The last
@@ -531,7 +532,9 @@ result [expr {![llength $loose_enable]}] "scan enable" \
 # ---------------------------------------------------------------- chains
 # A chain runs from scan_in[k] through SCD and Q of each flop, and through
 # buffers, to scan_out[k]. Chains 0 to 7 are on clk_core, 8 on clk_pl and 9
-# on clk_ring. Until stitching, every SCD is open and only that is reported.
+# on clk_ring. The chains are stitched right after global placement
+# (POST_GLOBAL_PLACE_TCL), so every SCD may be open only at CHECK_STAGE
+# floorplan. At gpl and later an open SCD fails.
 set stitched 0
 foreach inst $scan_flops {
     if {[[$inst findITerm SCD] getNet] ne "NULL"} {
@@ -580,8 +583,10 @@ proc next_flop {net} {
     return [lindex $ports 0]
 }
 
-if {$stitched == 0} {
+if {$stitched == 0 && $stage eq "floorplan"} {
     result 1 "scan chains" "not stitched yet: every SCD of [llength $scan_flops] flops is open, so chains are not checked"
+} elseif {$stitched == 0} {
+    result 0 "scan chains" "not stitched: every SCD of [llength $scan_flops] flops is open at stage $stage, which follows the stitch"
 } else {
     set domains {0 clk_core 1 clk_core 2 clk_core 3 clk_core 4 clk_core 5 clk_core 6 clk_core 7 clk_core 8 clk_pl 9 clk_ring}
     set chained 0
