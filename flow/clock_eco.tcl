@@ -54,9 +54,8 @@ if {$stage eq "cts"} {
 } else {
     log_cmd global_route -start_incremental
     define_process_corner -ext_model_index 0 X
-    log_cmd extract_parasitics -ext_model_file $::env(CLOCK_ECO_RCX_RULES)
     set spef $::env(OBJECTS_DIR)/clock_eco.spef
-    log_cmd write_spef $spef
+    extract_kit max $spef
     log_cmd read_spef $spef
 }
 
@@ -155,8 +154,7 @@ set insts [lsort -unique [concat $leaf_insts $skew_trim::insts]]
 set nets  [lsort -unique [concat $leaf_nets $skew_trim::nets]]
 
 set report [open $reports/$report_name.part w]
-set source [dict get [list cts "placement estimate" grt "global-route estimate" \
-    route [file tail [expr {$stage eq "route" ? $::env(CLOCK_ECO_RCX_RULES) : ""}]]] $stage]
+set source [dict get {cts "placement estimate" grt "global-route estimate" route "kit's maximum extraction"} $stage]
 puts $report "Clock ECO of [file tail $routed] at ss ($source)"
 puts $report ""
 puts $report [format "%-44s %6d" "Register clock pins over $leaf_limit ns" [llength [concat {*}[dict values $slow_pins]]]]

@@ -234,15 +234,13 @@ routed-figures:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_routed_figures ECO_REPORT_ONLY=1
 	test -f $(FLOW_REPORTS)/routed_figures.rpt
 
-# Clock ECO on the detailed route, with the extraction rules that make
-# check-clocks uses
-CLOCK_ECO_RCX_RULES ?= $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-
+# Clock ECO on the detailed route, on the kit's maximum extraction with the
+# ohms per cut, as make check-clocks times ss
 clock-eco-own:
 	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	rm -f $(FLOW_REPORTS)/clock_eco.rpt
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_eco \
-	    CLOCK_ECO_STAGE=route CLOCK_ECO_RCX_RULES=$(CLOCK_ECO_RCX_RULES) $(GRT_STAGE_ENV)
+	    CLOCK_ECO_STAGE=route $(GRT_STAGE_ENV)
 	test -f $(FLOW_REPORTS)/clock_eco.rpt
 
 # FLOW_ECO=1 runs the post-route ECO (eco-own) between the detailed route

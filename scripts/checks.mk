@@ -1,8 +1,9 @@
 # ============================================================================
-# checks.mk    Clock-tree and hold-area checks of the routed design
+# checks.mk    Clock-tree, SRAM pin slew and hold-area checks
 # ============================================================================
 
-.PHONY: check-clocks check-clocks-fault check-hold-area check-hold-area-fault clock-inputs
+.PHONY: check-clocks check-clocks-fault check-hold-area check-hold-area-fault clock-inputs clock-spef-distinct \
+    check-sram-slew check-sram-slew-fault
 
 # ---------------------------------------------------------------- targets
 # Insertion delay, skew and offset tolerance of the clock tree, and the
@@ -24,11 +25,13 @@ CLOCK_SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEW_DIR)/$(macro)_TT_1p
 CLOCK_LIBS_SS   = $(CLOCK_SC_LIB)__ss_100C_1v60.lib $(CLOCK_SRAM_LIBS)
 CLOCK_LIBS_FF   = $(CLOCK_SC_LIB)__ff_n40C_1v95.lib $(CLOCK_SRAM_LIBS)
 
-# The kit's extraction rules hold a single process corner, so one extraction
-# of the routed database serves both corners unless a SPEF is given for each.
-CLOCK_RCX_RULES ?= $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-CLOCK_SPEF_SS   ?= $(CLOCK_DIR)/extracted.spef
-CLOCK_SPEF_FF   ?= $(CLOCK_SPEF_SS)
+# Each corner is timed on its own extraction, ss with the kit's maximum
+# deck and ff with its minimum, as sign-off does
+CLOCK_RCX_DECK     = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+CLOCK_RCX_RULES_SS ?= $(CLOCK_RCX_DECK).max.calibre
+CLOCK_RCX_RULES_FF ?= $(CLOCK_RCX_DECK).min.calibre
+CLOCK_SPEF_SS      ?= $(CLOCK_DIR)/extracted_ss.spef
+CLOCK_SPEF_FF      ?= $(CLOCK_DIR)/extracted_ff.spef
 
 # CLOCK_ESTIMATE=placement times a database that is not routed with wires
 # estimated from placement, and CLOCK_ESTIMATE=global_route one with a global
@@ -54,10 +57,25 @@ clock-inputs:
 $(CLOCK_DIR)/inputs.txt: clock-inputs
 
 # ---------------------------------------------------------------- extraction
-$(CLOCK_DIR)/extracted.spef: $(CLOCK_DB) $(CLOCK_DIR)/inputs.txt $(CLOCK_SCRIPTS)/clock_extract.tcl
-	CLOCK_DB=$(CLOCK_DB) CLOCK_RCX_RULES=$(CLOCK_RCX_RULES) CLOCK_SPEF=$@ \
-	    $(CLOCK_OPENROAD) $(CLOCK_SCRIPTS)/clock_extract.tcl > $(CLOCK_DIR)/extract.log 2>&1 \
-	    || { grep -h '^FAIL\|^Error' $(CLOCK_DIR)/extract.log; echo "FAIL extraction ($(CLOCK_DIR)/extract.log)"; exit 1; }
+# One extraction a corner: corner name, its rules
+define clock_extract_run
+	CLOCK_DB=$(CLOCK_DB) CLOCK_RCX_RULES=$(2) CLOCK_SPEF=$@ \
+	    $(CLOCK_OPENROAD) $(CLOCK_SCRIPTS)/clock_extract.tcl > $(CLOCK_DIR)/extract_$(1).log 2>&1 \
+	    || { grep -h '^FAIL\|^Error' $(CLOCK_DIR)/extract_$(1).log; echo "FAIL extraction $(1) ($(CLOCK_DIR)/extract_$(1).log)"; exit 1; }
+endef
+
+CLOCK_EXTRACT_INPUTS = $(CLOCK_DB) $(CLOCK_DIR)/inputs.txt $(CLOCK_SCRIPTS)/clock_extract.tcl
+
+$(CLOCK_DIR)/extracted_ss.spef: $(CLOCK_EXTRACT_INPUTS)
+	$(call clock_extract_run,ss,$(CLOCK_RCX_RULES_SS))
+
+$(CLOCK_DIR)/extracted_ff.spef: $(CLOCK_EXTRACT_INPUTS)
+	$(call clock_extract_run,ff,$(CLOCK_RCX_RULES_FF))
+
+# A routed run must give each corner its own parasitics
+clock-spef-distinct:
+	@if [ -z "$(CLOCK_ESTIMATE)" ] && [ "$(abspath $(CLOCK_SPEF_SS))" = "$(abspath $(CLOCK_SPEF_FF))" ]; then \
+	    echo "CLOCK CHECK FAIL  ss and ff share the parasitics $(CLOCK_SPEF_SS)"; exit 1; fi
 
 # ---------------------------------------------------------------- latency per corner
 # One openroad session a corner: corner name, its libraries, its SPEF
@@ -69,7 +87,7 @@ define clock_latency_run
 endef
 
 CLOCK_LATENCY_INPUTS = $(CLOCK_DB) $(CLOCK_DIR)/inputs.txt $(CLOCK_PARASITICS) $(CLOCK_SDC) \
-    $(CLOCK_SCRIPTS)/clock_latency.tcl | $(SRAM_VIEW_DIR)/.done
+    $(CLOCK_SCRIPTS)/clock_latency.tcl | clock-spef-distinct $(SRAM_VIEW_DIR)/.done
 
 $(CLOCK_LATENCY_SS): $(CLOCK_LATENCY_INPUTS)
 	$(call clock_latency_run,ss,$(CLOCK_LIBS_SS),$(CLOCK_SPEF_SS))
@@ -87,9 +105,15 @@ check-clocks: $(CLOCK_LATENCY_SS) $(CLOCK_LATENCY_FF)
 	$(CLOCK_REPORT_ENV) CLOCK_PLAN=$(CLOCK_PLAN) CLOCK_TABLE=$(CLOCK_TABLE) \
 	    tclsh $(CLOCK_SCRIPTS)/clock_report.tcl
 
-# The fault case moves both planned offsets of one sink in a copy of the plan,
-# and the check must then fail on that sink at each corner.
+# The first fault case gives ss and ff one SPEF. The second moves both
+# planned offsets of one sink in a copy of the plan, and the check must then
+# fail on that sink at each corner.
 check-clocks-fault: $(CLOCK_LATENCY_SS) $(CLOCK_LATENCY_FF)
+	@if $(MAKE) --no-print-directory clock-spef-distinct CLOCK_SPEF_FF=$(CLOCK_SPEF_SS) > $(CLOCK_DIR)/spef_shared.log 2>&1; then \
+	    echo "FAULT CASE spef_shared: the check passed, so it misses the fault ($(CLOCK_DIR)/spef_shared.log)"; exit 1; fi; \
+	grep -q "^CLOCK CHECK FAIL  ss and ff share" $(CLOCK_DIR)/spef_shared.log \
+	    || { echo "FAULT CASE spef_shared: no verdict ($(CLOCK_DIR)/spef_shared.log)"; exit 1; }; \
+	echo "FAULT CASE spef_shared: failed as expected on one SPEF for ss and ff"
 	@case=$(PROJECT_ROOT)/tests/cases/skew_wrong_plan; wrong=$(CLOCK_DIR)/skew_wrong_plan.csv; \
 	log=$(CLOCK_DIR)/skew_wrong_plan.log; \
 	IFS=, read -r sink error < <(grep -v '^\s*#' $$case/error.csv | sed 1d); \
@@ -110,6 +134,44 @@ check-clocks-fault: $(CLOCK_LATENCY_SS) $(CLOCK_LATENCY_FF)
 	done; \
 	grep -q "^CLOCK CHECK FAIL" $$log || { echo "FAULT CASE skew_wrong_plan: no verdict ($$log)"; exit 1; }; \
 	echo "FAULT CASE skew_wrong_plan: failed as expected on $$sink at ss and ff"
+
+# ---------------------------------------------------------------- SRAM pin slew
+# An SDC can limit the transition of the design, its ports and clocks, not of
+# single pins, so sign-off holds the SRAM address and mask pins to the design
+# limit. The 0.25 ns that the flow's Liberty copy asks of them is checked
+# here instead, at every corner and mode.
+SRAM_SLEW_MAX_NS   ?= 0.25
+SRAM_SLEW_PINS      = u_*/u_macro/addr0* u_*/u_macro/addr1* u_*/u_macro/wmask0*
+CLOCK_RCX_RULES_TT ?= $(CLOCK_RCX_DECK).nom.calibre
+CLOCK_SPEF_TT      ?= $(CLOCK_DIR)/extracted_tt.spef
+CLOCK_LIBS_TT       = $(CLOCK_SC_LIB)__tt_025C_1v80.lib $(CLOCK_SRAM_LIBS)
+
+$(CLOCK_DIR)/extracted_tt.spef: $(CLOCK_EXTRACT_INPUTS)
+	$(call clock_extract_run,tt,$(CLOCK_RCX_RULES_TT))
+
+# One session a corner and mode: corner, mode, limit, file stem
+sram_slew_run = SLEW_DB=$(CLOCK_DB) SLEW_CORNER=$(1) SLEW_MODE=$(2) SLEW_LIBS="$(CLOCK_LIBS_$(1))" \
+    SLEW_SDC=$(CLOCK_SDC) SLEW_SPEF=$(CLOCK_SPEF_$(1)) SLEW_PINS="$(SRAM_SLEW_PINS)" SLEW_MAX_NS=$(3) \
+    SLEW_OUT=$(CLOCK_DIR)/$(4).txt $(CLOCK_OPENROAD) $(CLOCK_SCRIPTS)/sram_pin_slew.tcl > $(CLOCK_DIR)/$(4).log 2>&1
+
+SRAM_SLEW_INPUTS = $(CLOCK_SPEF_SS) $(CLOCK_SPEF_TT) $(CLOCK_SPEF_FF) | clock-spef-distinct $(SRAM_VIEW_DIR)/.done
+
+check-sram-slew: $(SRAM_SLEW_INPUTS)
+	@status=0; \
+	$(foreach corner,ss tt ff,$(foreach mode,func shift, \
+	    $(call sram_slew_run,$(corner),$(mode),$(SRAM_SLEW_MAX_NS),sram_slew_$(corner)_$(mode)) || status=1; \
+	    grep -h '^sram_slew_\|^FAIL\|^Error' $(CLOCK_DIR)/sram_slew_$(corner)_$(mode).log \
+	        || { echo "FAIL sram_slew_$(corner)_$(mode) no result ($(CLOCK_DIR)/sram_slew_$(corner)_$(mode).log)"; status=1; };)) \
+	if [ $$status = 0 ]; then echo "SRAM SLEW CHECK PASS"; else echo "SRAM SLEW CHECK FAIL"; exit 1; fi
+
+# The fault case asks a limit of 0 ns at ss, which every pin must miss
+check-sram-slew-fault: $(SRAM_SLEW_INPUTS)
+	@if $(call sram_slew_run,ss,func,0,sram_slew_fault); then \
+	    echo "FAULT CASE sram_slew_zero: the check passed, so it misses the fault ($(CLOCK_DIR)/sram_slew_fault.log)"; exit 1; fi; \
+	grep -Eq '^sram_slew_ss_func: ([0-9]+) pins, \1 over' $(CLOCK_DIR)/sram_slew_fault.log \
+	    && grep -q '^FAIL sram_slew_ss_func' $(CLOCK_DIR)/sram_slew_fault.log \
+	    || { echo "FAULT CASE sram_slew_zero: not every pin reported over ($(CLOCK_DIR)/sram_slew_fault.log)"; exit 1; }; \
+	echo "FAULT CASE sram_slew_zero: failed as expected on every pin"
 
 # ---------------------------------------------------------------- hold buffers
 HOLD_DB ?= $(CLOCK_DB)

@@ -3,8 +3,8 @@
 # ============================================================================
 #
 # openroad -exit scripts/clock_extract.tcl, with CLOCK_DB (the routed
-# database), CLOCK_RCX_RULES (the kit's extraction rules) and CLOCK_SPEF (the
-# file written) in the environment.
+# database), CLOCK_RCX_RULES (the kit's extraction deck of one corner) and
+# CLOCK_SPEF (the file written) in the environment.
 
 proc fail {text} {
     puts "FAIL extraction $text"
@@ -48,10 +48,17 @@ if {[llength $unrouted]} {
 }
 puts "extraction: $routed routed signal nets"
 
+# ---------------------------------------------------------------- cut resistance
+# The technology LEF gives the cuts no resistance, so the kit's ohms per cut
+# are set before extraction.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [$tech findLayer $layer] setResistance $ohms
+}
+
 # ---------------------------------------------------------------- extraction
-# The kit's rules hold a single process corner, model 0.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(CLOCK_RCX_RULES)
 write_spef $::env(CLOCK_SPEF).part
 file rename -force $::env(CLOCK_SPEF).part $::env(CLOCK_SPEF)
-puts "extraction: $::env(CLOCK_SPEF)"
+puts "extraction: $::env(CLOCK_SPEF) from [file tail $::env(CLOCK_RCX_RULES)]"

@@ -37,7 +37,9 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # The kit's 0.04 ns limit on these pins lies at the edge of the macro's own
-# tables and no cell meets it; the SDC holds them to 0.25 ns instead
+# tables and no cell meets it. Sign-off then holds them to the SDC's design
+# limit of 0.75 ns, since an SDC cannot limit single pins, and make
+# check-sram-slew holds them to 0.25 ns
 [[timing.macro_pin]]
 name   = ["u_*/u_macro/addr0*", "u_*/u_macro/wmask0*", "u_*/u_macro/addr1*"]
 reason = "SRAM address and mask pins: the kit's 0.04 ns transition limit is met by no cell"
