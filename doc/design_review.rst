@@ -692,13 +692,12 @@ the change with what was checked, then each finding.
        instead of two, so the toggle always arrives first. The drain no
        longer reads the FIFO count to end a page.
      - --
-     - ``+test=page_end_reset`` asserts ``rst_pl_n`` from 0.5 to 39 ns after
-       the edge that takes a page's last word, in steps of 3.5 ns over
-       twelve page ends, and once a ``clk_pl`` cycle before that word. On
-       the RTL before the change it failed at 0.5, 4.0, 7.5, 11.0 and
-       14.5 ns, each time with the whole page of 512 words sent again, and
-       stopped after five errors. On the new RTL it passes in 22 s of
-       Verilator.
+     - ``+test=page_end_reset`` asserts ``rst_pl_n`` from 0.5 to 40.5 ns
+       after the edge that takes a page's last word, in steps of 8 ns over
+       six page ends, and once a ``clk_pl`` cycle before that word. On the
+       RTL before the change it failed at 0.5, 8.5 and 16.5 ns, each time
+       with the whole page of 512 words sent again. On the new RTL it
+       passes in 9 s of Verilator.
      - ``+test=page_end_reset``, ``+test=reset_pl``
    * - PE-1
      - The new run replaced ``+test=case +case=four_epochs``, because

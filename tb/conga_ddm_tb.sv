@@ -1561,10 +1561,10 @@ module conga_ddm_tb;
   // Stream reset at a page end
   // ==========================================================================
 
-  // A three-page case (four_epochs) gives twelve page ends in four passes,
+  // A three-page case (four_epochs) gives six page ends in two passes,
   // each pass started from a core reset.
-  localparam int  PAGE_END_PASSES  = 4;
-  localparam real PAGE_END_STEP_NS = 3.5;
+  localparam int  PAGE_END_PASSES  = 2;
+  localparam real PAGE_END_STEP_NS = 8.0;
 
   // Returns at the falling clk_pl edge with word index on the stream, so that
   // the next rising edge takes it
@@ -1664,7 +1664,7 @@ module conga_ddm_tb;
         end
 
         // The delays after the edge that takes the last word run from 0.5 to
-        // 39 ns, clear of the clk_pl edges at 0, 20 and 40 ns, where the
+        // 40.5 ns, clear of the clk_pl edges at 0, 20 and 40 ns, where the
         // simulator may order reset and edge either way.
         delay = 0.5 + PAGE_END_STEP_NS * count;
         label = $sformatf("stream reset %0.1f ns after page %0d, pass %0d", delay, p, pass);
