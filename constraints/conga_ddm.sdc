@@ -77,10 +77,9 @@ set_timing_derate -late  1.05
 set_timing_derate -cell_delay -early 0.64 [get_lib_cells */sky130_sram_*]
 set_timing_derate -cell_delay -late  2.11 [get_lib_cells */sky130_sram_*]
 
-# The kit's 0.04 ns limit on the SRAM address and mask pins lies at the edge
-# of the macro's own tables and no cell meets it. An SDC cannot limit single
-# pins, so sign-off holds them to this design limit, and make check-sram-slew
-# holds them to the 0.25 ns that the flow's Liberty copy asks.
+# Design transition limit. The SRAM address and mask pins are held to
+# 0.25 ns by the macros' Liberty copy (flow/sram_views.tcl), since an SDC
+# cannot limit single pins.
 set_max_transition 0.75 [current_design]
 
 # ============================================================================

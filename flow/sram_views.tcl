@@ -8,7 +8,7 @@
 # LEF has none and nets into the macro would otherwise escape antenna repair.
 # The Liberty copy raises the 0.04 ns pin transition limit, which lies at the
 # edge of the macro's own tables and stops repair at the slow corner, to
-# 0.25 ns. Sign-off holds these pins to the SDC's design limit.
+# 0.25 ns. Sign-off reads this copy too, so it holds these pins to 0.25 ns.
 
 set output_dir [lindex $argv 0]
 set macros     [lrange $argv 1 end]

@@ -1,9 +1,8 @@
 # ============================================================================
-# checks.mk    Clock-tree, SRAM pin slew and hold-area checks
+# checks.mk    Clock-tree and hold-area checks of the routed design
 # ============================================================================
 
-.PHONY: check-clocks check-clocks-fault check-hold-area check-hold-area-fault clock-inputs clock-spef-distinct \
-    check-sram-slew check-sram-slew-fault
+.PHONY: check-clocks check-clocks-fault check-hold-area check-hold-area-fault clock-inputs clock-spef-distinct
 
 # ---------------------------------------------------------------- targets
 # Insertion delay, skew and offset tolerance of the clock tree, and the
@@ -134,44 +133,6 @@ check-clocks-fault: $(CLOCK_LATENCY_SS) $(CLOCK_LATENCY_FF)
 	done; \
 	grep -q "^CLOCK CHECK FAIL" $$log || { echo "FAULT CASE skew_wrong_plan: no verdict ($$log)"; exit 1; }; \
 	echo "FAULT CASE skew_wrong_plan: failed as expected on $$sink at ss and ff"
-
-# ---------------------------------------------------------------- SRAM pin slew
-# An SDC can limit the transition of the design, its ports and clocks, not of
-# single pins, so sign-off holds the SRAM address and mask pins to the design
-# limit. The 0.25 ns that the flow's Liberty copy asks of them is checked
-# here instead, at every corner and mode.
-SRAM_SLEW_MAX_NS   ?= 0.25
-SRAM_SLEW_PINS      = u_*/u_macro/addr0* u_*/u_macro/addr1* u_*/u_macro/wmask0*
-CLOCK_RCX_RULES_TT ?= $(CLOCK_RCX_DECK).nom.calibre
-CLOCK_SPEF_TT      ?= $(CLOCK_DIR)/extracted_tt.spef
-CLOCK_LIBS_TT       = $(CLOCK_SC_LIB)__tt_025C_1v80.lib $(CLOCK_SRAM_LIBS)
-
-$(CLOCK_DIR)/extracted_tt.spef: $(CLOCK_EXTRACT_INPUTS)
-	$(call clock_extract_run,tt,$(CLOCK_RCX_RULES_TT))
-
-# One session a corner and mode: corner, mode, limit, file stem
-sram_slew_run = SLEW_DB=$(CLOCK_DB) SLEW_CORNER=$(1) SLEW_MODE=$(2) SLEW_LIBS="$(CLOCK_LIBS_$(1))" \
-    SLEW_SDC=$(CLOCK_SDC) SLEW_SPEF=$(CLOCK_SPEF_$(1)) SLEW_PINS="$(SRAM_SLEW_PINS)" SLEW_MAX_NS=$(3) \
-    SLEW_OUT=$(CLOCK_DIR)/$(4).txt $(CLOCK_OPENROAD) $(CLOCK_SCRIPTS)/sram_pin_slew.tcl > $(CLOCK_DIR)/$(4).log 2>&1
-
-SRAM_SLEW_INPUTS = $(CLOCK_SPEF_SS) $(CLOCK_SPEF_TT) $(CLOCK_SPEF_FF) | clock-spef-distinct $(SRAM_VIEW_DIR)/.done
-
-check-sram-slew: $(SRAM_SLEW_INPUTS)
-	@status=0; \
-	$(foreach corner,ss tt ff,$(foreach mode,func shift, \
-	    $(call sram_slew_run,$(corner),$(mode),$(SRAM_SLEW_MAX_NS),sram_slew_$(corner)_$(mode)) || status=1; \
-	    grep -h '^sram_slew_\|^FAIL\|^Error' $(CLOCK_DIR)/sram_slew_$(corner)_$(mode).log \
-	        || { echo "FAIL sram_slew_$(corner)_$(mode) no result ($(CLOCK_DIR)/sram_slew_$(corner)_$(mode).log)"; status=1; };)) \
-	if [ $$status = 0 ]; then echo "SRAM SLEW CHECK PASS"; else echo "SRAM SLEW CHECK FAIL"; exit 1; fi
-
-# The fault case asks a limit of 0 ns at ss, which every pin must miss
-check-sram-slew-fault: $(SRAM_SLEW_INPUTS)
-	@if $(call sram_slew_run,ss,func,0,sram_slew_fault); then \
-	    echo "FAULT CASE sram_slew_zero: the check passed, so it misses the fault ($(CLOCK_DIR)/sram_slew_fault.log)"; exit 1; fi; \
-	grep -Eq '^sram_slew_ss_func: ([0-9]+) pins, \1 over' $(CLOCK_DIR)/sram_slew_fault.log \
-	    && grep -q '^FAIL sram_slew_ss_func' $(CLOCK_DIR)/sram_slew_fault.log \
-	    || { echo "FAULT CASE sram_slew_zero: not every pin reported over ($(CLOCK_DIR)/sram_slew_fault.log)"; exit 1; }; \
-	echo "FAULT CASE sram_slew_zero: failed as expected on every pin"
 
 # ---------------------------------------------------------------- hold buffers
 HOLD_DB ?= $(CLOCK_DB)

@@ -64,8 +64,6 @@ check floorplan_faults $make_flow check-floorplan-fault CHECK_PLACED=$results_di
 check macro_routes     $make_flow check-macro-routes TRIAL_DIR=$root/$results_dir TRIAL_ENV="CHECK_DB=$root/$results_dir/5_1_grt.odb CHECK_LOG=$root/build/flow/logs/sky130hd/conga_ddm/$variant/5_1_grt.log"
 check clocks           $make_flow check-clocks
 check clocks_fault     $make_flow check-clocks-fault
-check sram_slew        $make_flow check-sram-slew
-check sram_slew_fault  $make_flow check-sram-slew-fault
 check hold_area        $make_flow check-hold-area
 check hold_area_fault  $make_flow check-hold-area-fault
 check scan_sim         $make_flow scan-sim

@@ -24,25 +24,24 @@ name = "shift"
 sdc  = ["constraints/conga_ddm.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# The flow's run-time copies of the macro views (flow/sram_views.tcl). The
+# Liberty copy holds the address and mask pins to 0.25 ns, where the kit's
+# 0.04 ns lies at the edge of the macro's own tables and no cell meets it,
+# so sign-off checks those pins at 0.25 ns. An SDC cannot limit single pins.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lib  = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-# The kit's 0.04 ns limit on these pins lies at the edge of the macro's own
-# tables and no cell meets it. Sign-off then holds them to the SDC's design
-# limit of 0.75 ns, since an SDC cannot limit single pins, and make
-# check-sram-slew holds them to 0.25 ns
-[[timing.macro_pin]]
-name   = ["u_*/u_macro/addr0*", "u_*/u_macro/wmask0*", "u_*/u_macro/addr1*"]
-reason = "SRAM address and mask pins: the kit's 0.04 ns transition limit is met by no cell"
+lib  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 
 # Scan ports and enables are inserted in the layout
 [[inserted]]
