@@ -16,17 +16,12 @@ Signals are routed on met1 to met4. Met5 carries only the two supply nets,
 whose straps are the supply pins.
 
 The block is not signed off. The views are built from the routed database
-of the release run (rel, release 1.0), which was made from a clean checkout
-of commit c9e2fdd (Release 1.0, section 1). Its ``make signoff`` gave
-SIGNOFF FAIL: the slack, clocks, electrical and antenna checks fail, and so
-do the block's own clock and global-route checks. Every figure below names
-the run that made it. Figures given by the specification or the interface
-specification are fixed.
-
-The RTL after release 1.0 forms the channel clock-gate enables from
-registers inside each channel. That change has not been through a routed
-run, so no figure in this document covers it, and the views must be built
-again from the first routed run that includes it (section 10).
+of run v1, the RTL of commit d8ac87d taken from synthesis to GDS with the
+flow's defaults (the project's README, section 2). Its ``make signoff``
+gave SIGNOFF FAIL with 26 checks passed: the slack, electrical and antenna
+checks fail, and so do the block's own clock-tree and global-route checks
+(``signoff/pending``). Every figure below names the run that made it. Figures
+given by the specification or the interface specification are fixed.
 
 2. Outline and pins
 ===================
@@ -38,7 +33,7 @@ Item                       Value
 =========================  ====================================================
 Outline                    2,455.94 x 1,637.44 um, origin at the lower left
                            corner (outline at RTL freeze)
-Core                       2,435.70 x 1,615.68 um (run rel)
+Core                       2,435.70 x 1,615.68 um (run v1)
 Signal pins                107, each on the block edge, met3 on the west and
                            east edges (0.80 x 0.30 um), met2 on the north and
                            south edges (0.14 x 0.485 um)
@@ -49,7 +44,7 @@ Orientation                R0. The views have not been checked in any
 
 The pins are grouped by edge as shown below. Positions are the pin centres
 along the edge (y on the west and east edges, x on the north and south
-edges) and are from run rel.
+edges) and are from run v1.
 
 =====  ===============================================  ======  ==================
 Edge   Pins                                             Layer   Span (um)
@@ -62,10 +57,10 @@ East   ``clk_pl``                                       met3    1,084.26
 East   ``rst_pl_n``, ``m_axis_tdata``,                  met3    1,031.22 to 1,082.90
        ``m_axis_tuser``, ``m_axis_tvalid``,
        ``m_axis_tlast``, ``m_axis_tready``
-North  ``clk_ring``, ``rst_ring_n``, ``ring_in_*``,     met2    949.67 to 968.99
+North  ``clk_ring``, ``rst_ring_n``, ``ring_in_*``,     met2    949.21 to 968.53
        ``ring_out_*``
-South  ``scan_in[9:0]``                                 met2    30.59 to 38.87
-South  ``scan_en``, ``test_mode``, ``scan_out[9:0]``    met2    458.39 to 468.51
+South  ``scan_in[9:0]``                                 met2    30.13 to 38.41
+South  ``scan_en``, ``test_mode``, ``scan_out[9:0]``    met2    458.85 to 468.97
 =====  ===============================================  ======  ==================
 
 The function of every port is given in the interface specification,
@@ -85,7 +80,7 @@ met1-4    Obstruction over the whole outline                          None, pins
                                                                       at the edge
 met5      ``VDD`` and ``VSS`` pins, horizontal straps 1.6 um wide     Supply only
           across the full width, alternating at a 13.6 um pitch
-          (59 each in run rel), with an obstruction in every gap
+          (59 each in run v1), with an obstruction in every gap
           between them
 ========  ==========================================================  ==============
 
@@ -99,27 +94,27 @@ route over the block. The supply nets have no pins on other layers.
 The three clocks are asynchronous to each other and enter at the edges
 named in section 2. Their periods and the insertion delay from the clock
 pin to the registers are shown below. The insertion delays are from the
-skew schedule table of run rel (unscheduled registers, minimum, mean and
+skew schedule table of run v1 (unscheduled registers, minimum, mean and
 maximum) and include the specification's ``sky130_fd_sc_hd__buf_4`` driver
 at the clock pin.
 
 ============  ==========  ==========  =======================  =======================
 Clock         ``func``    ``shift``   Insertion at ss (ns)     Insertion at ff (ns)
 ============  ==========  ==========  =======================  =======================
-``clk_core``  12.219 ns   40 ns       2.987, 3.358, 4.308      1.168, 1.335, 1.849
-``clk_pl``    20 ns       40 ns       1.411, 1.509, 1.640      0.527, 0.592, 0.685
-``clk_ring``  100 ns      40 ns       1.290, 1.350, 1.412      0.511, 0.542, 0.571
+``clk_core``  12.219 ns   40 ns       3.177, 3.386, 3.661      1.179, 1.257, 1.349
+``clk_pl``    20 ns       40 ns       1.429, 1.511, 1.662      0.526, 0.562, 0.626
+``clk_ring``  100 ns      40 ns       1.386, 1.426, 1.474      0.525, 0.542, 0.562
 ============  ==========  ==========  =======================  =======================
 
 The ``clk_core`` figures miss the specification's 3.5 ns insertion delay
-at ss and its 0.6 ns skew at both corners (run rel, 1.321 ns of skew at ss
-and 0.681 ns at ff). The timing views carry the same trees as minimum and
-maximum clock-tree paths without a driver at the pin (``clk_core`` 2.49 to
-4.67 ns at ss, 0.94 to 1.70 ns at ff, run rel). The SRAM clock pins are
-scheduled early, and the skew schedule table (``skew_schedule.rst``) gives
-each scheduled offset with its achieved latency at ss and ff. In run rel,
-3 of the 9 scheduled sinks are within 0.15 ns of their plan at ss and 4 at
-ff.
+at ss and meet its 0.6 ns skew at both corners (run v1, 0.484 ns of skew
+at ss and 0.169 ns at ff, ss timed on the kit's maximum extraction and ff
+on its minimum). The timing views carry the same trees as minimum and
+maximum clock-tree paths without a driver at the pin (``clk_core`` 2.59 to 3.78 ns at ss, 0.98 to 1.41 ns at ff, run v1).
+The SRAM clock pins are scheduled early, and the skew schedule table
+(``skew_schedule.rst``) gives each scheduled offset with its achieved
+latency at ss and ff. In run v1, 6 of the 9 scheduled sinks are within
+0.15 ns of their plan at ss and all 9 at ff.
 
 5. Port budgets and timing views
 ================================
@@ -166,29 +161,29 @@ input and one output path with the block's own timing at that corner
 and ``scan_in[0]`` and ``scan_out[0]`` in ``shift``, all on ``clk_core``. The
 table below gives each path's setup time at the pin or clock-to-output time
 from the clock edge at the pin, on the layout with the derates, on the
-layout without them, and through the view (run rel).
+layout without them, and through the view (run v1).
 
 ======  =======  ==================  ============  =============  ========  ========
 Corner  Mode     Path                Derated (ns)  Layout (ns)    View      Apart
 ======  =======  ==================  ============  =============  ========  ========
-ss      func     ``fe_valid`` setup  -0.674        -0.914         -0.914    0.000
-ss      func     ``fe_zen_gain[0]``  4.706         4.482          4.517     +0.035
-ss      shift    ``scan_in[0]``      -1.902        -2.064         -2.065    0.000
-ss      shift    ``scan_out[0]``     6.569         6.256          6.296     +0.040
-tt      func     ``fe_valid`` setup  -0.570        -0.698         -0.698    0.000
-tt      func     ``fe_zen_gain[0]``  2.547         2.425          2.454     +0.029
-tt      shift    ``scan_in[0]``      -1.139        -1.229         -1.229    0.000
-tt      shift    ``scan_out[0]``     3.428         3.265          3.285     +0.020
-ff      func     ``fe_valid`` setup  -0.423        -0.508         -0.508    0.000
-ff      func     ``fe_zen_gain[0]``  1.683         1.602          1.624     +0.022
-ff      shift    ``scan_in[0]``      -0.796        -0.857         -0.856    0.000
-ff      shift    ``scan_out[0]``     2.223         2.117          2.132     +0.015
+ss      func     ``fe_valid`` setup  -1.861        -2.045         -2.045    0.000
+ss      func     ``fe_zen_gain[0]``  4.949         4.713          4.766     +0.053
+ss      shift    ``scan_in[0]``      -0.766        -0.990         -0.990    0.000
+ss      shift    ``scan_out[0]``     6.593         6.279          6.323     +0.043
+tt      func     ``fe_valid`` setup  -1.143        -1.244         -1.244    0.000
+tt      func     ``fe_zen_gain[0]``  2.724         2.595          2.627     +0.033
+tt      shift    ``scan_in[0]``      -0.601        -0.722         -0.722    0.000
+tt      shift    ``scan_out[0]``     3.475         3.310          3.334     +0.024
+ff      func     ``fe_valid`` setup  -0.808        -0.875         -0.875    0.000
+ff      func     ``fe_zen_gain[0]``  1.802         1.716          1.741     +0.025
+ff      shift    ``scan_in[0]``      -0.448        -0.529         -0.529    0.000
+ff      shift    ``scan_out[0]``     2.259         2.152          2.170     +0.018
 ======  =======  ==================  ============  =============  ========  ========
 
 The setup times are negative because the clock reaches the port registers
-about 3.45 ns after the pin at ss. The views read outputs up to 40 ps slow,
+about 3.4 ns after the pin at ss. The views read outputs up to 53 ps slow,
 because they take the wire from the output buffer to the pin as a lumped
-load. The difference between the first two columns (0.24 ns on
+load. The difference between the first two columns (0.18 ns on
 ``fe_valid`` at ss) is what the top's own derate must cover.
 
 6. Resets
@@ -228,21 +223,21 @@ pass the reset pins straight through.
 Full scan uses one chain set per clock domain, stitched by placement, so no
 chain crosses a domain. Shifting runs at 25 MHz on all three clocks with
 ``scan_en`` and ``test_mode`` held at 1. The chains are listed below (run
-rel).
+v1).
 
 =======  ============  ===============  ======
 Chain    Clock         Ports            Flops
 =======  ============  ===============  ======
-0 to 7   ``clk_core``  ``scan_in[0]``   1,644 (even chains),
-                       to ``[7]``       1,643 (odd chains)
-8        ``clk_pl``    ``scan_in[8]``   78
+0 to 7   ``clk_core``  ``scan_in[0]``   1,651 each
+                       to ``[7]``
+8        ``clk_pl``    ``scan_in[8]``   81
 9        ``clk_ring``  ``scan_in[9]``   173
 =======  ============  ===============  ======
 
 Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` without inversion, and
-all 13,399 flops lie on a chain. A full load of the longest chain takes
-1,644 shift cycles, 65.8 us at 25 MHz. The scan shift simulation passed on
-the hand-off netlist of run rel (3,352 shift cycles). Capture and ATPG
+all 13,462 flops lie on a chain. A full load of the longest chain takes
+1,651 shift cycles, 66.0 us at 25 MHz. The scan shift simulation passed on
+the routed netlist of run v1 (3,366 shift cycles). Capture and ATPG
 patterns are not part of the hand-off.
 
 8. Supplies
@@ -257,41 +252,21 @@ Item                                            Value
 ==============================================  =============================================
 Macro power assumed                             8 mW for each of the 8 macros, 64 mW
 Logic power, plan                               about 35 mW
-Block power, sign-off run of run rel            167.2 mW at ss, 82 mW of it in the macros
+Block power, sign-off run of run v1             164.6 mW at ss, 41.4 mW of it in the clock
+                                                tree (workload run, ``func``)
 Static drop limit                               3% per rail, block and top together
-Static drop, sign-off run of run rel            0.07% on ``VDD`` (1.10 mV), 0.06% on ``VSS``
-                                                (1.03 mV)
-Share left to the chip top (run rel)            2.93% per rail
-Static drop, sign-off run of run q108c          0.59% (9.36 mV), met5 straps fed at their
-                                                ends only
-Share left to the chip top (run q108c)          2.41% per rail
-Static drop, sign-off run of run h3             0.48% on ``VDD`` (7.61 mV), 0.46% on ``VSS``
-                                                (7.39 mV), straps fed at their ends only
-Share left to the chip top (run h3)             2.52% per rail
-Block power, sign-off run of run s65            164.4 mW at ss, 82 mW of it in the macros
-Static drop, sign-off run of run s65            0.49% on ``VDD`` (7.80 mV), 0.45% on ``VSS``
-                                                (7.13 mV), straps fed at their ends only
-Share left to the chip top (run s65)            2.51% per rail
-Block power, sign-off run of run s66            164.8 mW at ss, 82 mW of it in the macros
-Static drop, sign-off run of run s66            0.48% on ``VDD`` (7.75 mV), 0.47% on ``VSS``
-                                                (7.56 mV), straps fed at their ends only
-Share left to the chip top (run s66)            2.52% per rail
-Block power, sign-off run of run u1             166.3 mW at ss
-Static drop, sign-off run of run u1             0.53% on ``VDD`` (8.41 mV), 0.50% on ``VSS``
-                                                (7.95 mV), straps fed at their ends only
-Share left to the chip top (run u1)             2.47% per rail
-Block power, sign-off run of run u5             164.9 mW at ss, 82 mW of it in the macros
-Static drop, sign-off run of run u5             0.62% on ``VDD`` (9.91 mV), 0.47% on ``VSS``
-                                                (7.46 mV), straps fed at their ends only
-Share left to the chip top (run u5)             2.38% per rail
+Static drop, sign-off run of run v1             0.59% on ``VDD`` (9.37 mV), 0.46% on ``VSS``
+                                                (7.30 mV), straps fed at their ends only
+Share left to the chip top (run v1)             2.41% per rail
 ==============================================  =============================================
 
-The drops add across the levels, so the top's share is the 3% limit less
-the block's own drop. The figure of run ``rel`` was measured with every
-met5 strap held at the supply along its whole length. Sign-off now feeds
-each met5 strap only at its west and east ends
-(``signoff/power_sources.toml``), so the block's figure includes the drop
-along the straps, and the top needs only its own drop to the strap ends.
+Power and drop are estimates, because the macros' power is only what their
+typical views and the assumed 8 mW state. The drops add across the levels,
+so the top's share is the 3% limit less
+the block's own drop. Sign-off feeds each met5 strap only at its west and
+east ends (``signoff/power_sources.toml``), so the block's figure includes
+the drop along the straps, and the top needs only its own drop to the strap
+ends.
 
 9. SRAM timing models
 =====================
@@ -334,10 +309,10 @@ from the netlist of the same run. ``make views-check`` reads every view back
 and prints one result line each; it fails on any failure.
 ``make views-check-fault`` runs each check on a damaged input and fails
 unless the check fails. The read-back checks are listed below with their
-result on run rel, where every damaged input failed as well.
+result on run v1, where every damaged input failed as well.
 
 =================================  ==============================================  ========
-Check                              Read back                                       Run rel
+Check                              Read back                                       Run v1
 =================================  ==============================================  ========
 Layout, KLayout                    Outline, signal pins, supply pins and           pass
                                    obstructions of the LEF against the GDS
@@ -353,5 +328,5 @@ Skew table                         Measured on the database of the views        
 Scan shift, Icarus                 Shift through all ten chains of the netlist     pass
 =================================  ==============================================  ========
 
-The GDS of run rel holds 255,296 fill shapes, every one on the kit's fill
+The GDS of run v1 holds 430,360 fill shapes, every one on the kit's fill
 layers 36/28, 41/28, 34/28, 51/28 and 59/28.
