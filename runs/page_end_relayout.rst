@@ -1,5 +1,5 @@
 The page-end RTL laid out again: run ``v1``
-==========================================
+============================================
 
 1. What the run holds
 ---------------------
