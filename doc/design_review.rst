@@ -139,8 +139,8 @@ its outcome for the design as specified here.
      - Serious
      - Each FIFO side is reset asynchronously only by its own reset; the
        other side's reset arrives as a synchronized flag that first stops
-       loads and then clears; the write pointer crosses through two more
-       stages (spec 8.1, 8.2).
+       loads and then clears; the write pointer crosses into ``clk_pl``
+       through two more stages than the core-in-reset flag (spec 8.1, 8.2).
      - ``+test=resets_min``; crossing check
    * - SR-4
      - A new ``REP_SEL`` in mid-page gives a DDM of two transmitters, and

@@ -531,9 +531,12 @@ segment buffer are cleared, no page waits, and the rest of the page being
 drained is abandoned. The next DDM on the stream is transmitter 0 of a new
 page. The stream side learns of the core reset through a synchronized flag,
 which first stops ``axis_out`` loading from the FIFO and then clears the
-FIFO's read side synchronously. ``axis_out`` completes the word it holds.
-It can still load FIFO words at the two ``clk_pl`` edges that the flag
-takes to cross, so up to two more real words follow. If a DDM is then open
+FIFO's read side synchronously. The flag crosses into ``clk_pl`` in two
+stages and the FIFO write pointer in four, so the read side is cleared
+before the cleared pointer arrives and never sees a stale pointer.
+``axis_out`` completes the word it holds. It can still load FIFO words at
+the two ``clk_pl`` edges that the flag takes to cross, so up to two more
+real words follow. If a DDM is then open
 on the stream (some of its words sent, not its last), it fills the rest of
 that DDM with words of data 0 flagged as cut, carrying the same transmitter
 number and ending in ``m_axis_tlast``, so every DDM on the stream has its
@@ -549,11 +552,12 @@ write side synchronously. If a page is waiting, the drain then restarts at
 word 0 of that page; if none is waiting, nothing is sent. A page stops
 waiting when the stream takes its last word, which the stream side reports
 through a toggle that the stream reset does not clear. The flag crosses
-into ``clk_core`` through two more stages than the toggle, so a page whose
+into ``clk_core`` in four stages and the toggle in two, so a page whose
 last word was taken before the reset is never sent again, and a page whose
-last word was not taken is sent again whole. The FIFO write pointer crosses
-back through two more stages than the flag, so the read side never sees a
-stale pointer after either reset.
+last word was not taken is sent again whole. The read side needs no such
+margin after a stream reset: the reset outlasts the flag's crossing and the
+clearing of the write side (table above), so the read side leaves reset with
+the write pointer already cleared.
 
 8.3 Ring reset alone
 --------------------
@@ -628,7 +632,7 @@ Clock          Source              func     shift     Edge    Sinks
 The crossings are the ring-to-core register handshake (four-phase request
 and acknowledge, held address and data), the core-to-ring read word and
 core-in-reset flag, and the DDM FIFO (Gray pointers) with its two reset
-flags.
+flags and its page-end toggle.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp``, test enable on ``scan_en``) gate
 each channel and each group of about six correlators. A gate's clock arrives
