@@ -35,7 +35,7 @@ signoff:
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) JOBS=$(JOBS) scripts/signoff.sh
 
 # ---------------------------------------------------------------- CI
-ci: ci-signoff ci-flow
+ci: ci-signoff ci-flow own-pending-fault
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci

@@ -439,6 +439,6 @@ check-macro-routes-fault:
 	if $(TRIAL_ENV) CHECK_GUIDE=$(TRIAL_DIR)/route_fault.guide \
 	    $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_macro_routes.tcl > $$log 2>&1; then \
 	    echo "FAULT CASE macro_route_missing: the check passed ($$log)"; exit 1; fi; \
-	grep -q "^FAIL macro pin u_coh0/u_macro/addr0\[0\]" $$log || \
+	grep -q "^FAIL macro_pin *u_coh0/u_macro/addr0\[0\]" $$log || \
 	    { echo "FAULT CASE macro_route_missing: no failure on u_coh0/u_macro/addr0[0] ($$log)"; exit 1; }; \
 	echo "FAULT CASE macro_route_missing: failed as expected on u_coh0/u_macro/addr0[0]"

@@ -8,9 +8,10 @@
 
 set failures 0
 
-proc fail {text} {
+# One line an item, "FAIL ITEM detail", as scripts/own_pending.sh reads it
+proc fail {item text} {
     global failures
-    puts "FAIL $text"
+    puts [format "FAIL %-14s %s" $item $text]
     incr failures
 }
 
@@ -106,7 +107,7 @@ foreach inst [$block getInsts] {
         if {$found} {
             incr reached
         } else {
-            fail "macro pin [$inst getName]/[[$iterm getMTerm] getName] (net [$net getName]) has no guide on its layer"
+            fail macro_pin "[$inst getName]/[[$iterm getMTerm] getName] (net [$net getName]) has no guide on its layer"
         }
     }
 }
@@ -124,13 +125,13 @@ set text [read $stream]
 close $stream
 set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text]
 if {[llength $totals] == 0} {
-    fail "no congestion report (Total line) in $::env(CHECK_LOG)"
+    fail congestion "no congestion report (Total line) in $::env(CHECK_LOG)"
 } else {
     set overflow [lindex $totals end]
     # regexp -inline gives the match and its group in turn
     puts "global route overflow: $overflow"
     if {$overflow != 0} {
-        fail "global route overflow $overflow"
+        fail overflow "global route overflow $overflow"
     }
 }
 

@@ -149,3 +149,35 @@ check-hold-area-fault:
 	grep -q "^FAIL hold_area [0-9]" $$log || { echo "FAULT CASE hold_area_excess: no failure of hold_area ($$log)"; exit 1; }; \
 	grep -q "^HOLD AREA CHECK FAIL" $$log || { echo "FAULT CASE hold_area_excess: no verdict ($$log)"; exit 1; }; \
 	echo "FAULT CASE hold_area_excess: failed as expected on hold_area"
+
+# ---------------------------------------------------------------- own pending rows
+# scripts/own_pending.sh judges the failed own checks of make signoff against
+# signoff/pending. The case's four inputs are open as they stand; each
+# fault case then drops a row, adds a row under which nothing fails, or cuts
+# the verdict line from a log, and the script must fail on it.
+OWN_PENDING_CASE = $(PROJECT_ROOT)/tests/cases/own_pending_gap
+OWN_PENDING_DIR  = $(PROJECT_ROOT)/build/own_pending
+
+.PHONY: own-pending-fault
+own-pending-fault:
+	@rm -rf $(OWN_PENDING_DIR); mkdir -p $(OWN_PENDING_DIR); cd $(OWN_PENDING_DIR); \
+	run() { mkdir -p $$1; cp $(OWN_PENDING_CASE)/*.log $(OWN_PENDING_CASE)/summary.txt $$1/; \
+	    $(PROJECT_ROOT)/scripts/own_pending.sh $$2 $$1/summary.txt $$1 > $$1.log 2>&1; }; \
+	fault() { if run $$1 $$2; then echo "FAULT CASE own_pending $$1: the check passed ($(OWN_PENDING_DIR)/$$1.log)"; exit 1; fi; \
+	    grep -q "$$3" $$1.log || { echo "FAULT CASE own_pending $$1: no '$$3' ($(OWN_PENDING_DIR)/$$1.log)"; exit 1; }; \
+	    grep -q "^OWN CHECKS FAIL" $$1.log || { echo "FAULT CASE own_pending $$1: no verdict ($(OWN_PENDING_DIR)/$$1.log)"; exit 1; }; \
+	    echo "FAULT CASE own_pending $$1: failed as expected"; }; \
+	run clean $(OWN_PENDING_CASE)/pending || { echo "FAULT CASE own_pending clean: the case did not pass ($(OWN_PENDING_DIR)/clean.log)"; exit 1; }; \
+	grep -q "^OWN CHECKS OPEN" clean.log || { echo "FAULT CASE own_pending clean: not open ($(OWN_PENDING_DIR)/clean.log)"; exit 1; }; \
+	echo "FAULT CASE own_pending clean: open, as the case stands"; \
+	grep -v "^clocks/insertion_ss " $(OWN_PENDING_CASE)/pending > row_missing.pending; \
+	fault row_missing row_missing.pending "^FAIL clocks/insertion_ss: no pending row"; \
+	{ cat $(OWN_PENDING_CASE)/pending; echo "clocks/skew_ss  passes"; } > row_stale.pending; \
+	fault row_stale row_stale.pending "^FAIL row clocks/skew_ss: nothing fails under it"; \
+	mkdir -p no_verdict; cp $(OWN_PENDING_CASE)/summary.txt $(OWN_PENDING_CASE)/macro_routes.log no_verdict/; \
+	grep -v "CHECK FAIL" $(OWN_PENDING_CASE)/clocks.log > no_verdict/clocks.log; \
+	if $(PROJECT_ROOT)/scripts/own_pending.sh $(OWN_PENDING_CASE)/pending no_verdict/summary.txt no_verdict > no_verdict.log 2>&1; then \
+	    echo "FAULT CASE own_pending no_verdict: the check passed ($(OWN_PENDING_DIR)/no_verdict.log)"; exit 1; fi; \
+	grep -q "^FAIL clocks: 2 FAIL lines against a verdict of 'none'" no_verdict.log \
+	    || { echo "FAULT CASE own_pending no_verdict: no failure of clocks ($(OWN_PENDING_DIR)/no_verdict.log)"; exit 1; }; \
+	echo "FAULT CASE own_pending no_verdict: failed as expected"

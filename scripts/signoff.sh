@@ -73,6 +73,7 @@ check xprop_sim_fault  $make_flow xprop-sim-fault
 check views            $make_flow views VIEW_SKEW_TABLE=$root/build/clock_checks/$variant/skew_schedule.rst
 check views_readback   $make_flow views-check VIEW_SKEW_TABLE=$root/build/clock_checks/$variant/skew_schedule.rst
 check views_fault      $make_flow views-check-fault VIEW_SKEW_TABLE=$root/build/clock_checks/$variant/skew_schedule.rst
+check pending_fault    $make_flow own-pending-fault
 
 wait $signoff_pid
 status=$?
@@ -80,9 +81,24 @@ tail -n 40 "$own/signoff.log"
 
 echo "==== own checks"
 printf '%s\n' "${results[@]}" | tee "$own/summary.txt"
+# A failed own check is open when each of its items has a row in
+# signoff/pending (scripts/own_pending.sh)
+scripts/own_pending.sh signoff/pending "$own/summary.txt" "$own" > "$own/pending.txt" 2>&1
+own_status=$?
+cat "$own/pending.txt"
 verdict=$(tail -n 1 "$own/signoff.log")
-if [ $status -ne 0 ] || printf '%s\n' "${results[@]}" | grep -q '^FAIL'; then
-    echo "MAKE SIGNOFF FAIL: $verdict; own checks above"
+own_verdict=$(tail -n 1 "$own/pending.txt")
+if [ $status -ne 0 ] || [ $own_status -ne 0 ]; then
+    echo "MAKE SIGNOFF FAIL: $verdict; $own_verdict"
     exit 1
 fi
-echo "MAKE SIGNOFF PASS: $verdict"
+case "$verdict/$own_verdict" in
+    "SIGNOFF PASS"*/"OWN CHECKS PASS")
+        echo "MAKE SIGNOFF PASS: $verdict; $own_verdict" ;;
+    "SIGNOFF PASS"*/"OWN CHECKS OPEN"* | "SIGNOFF OPEN"*/"OWN CHECKS PASS" | "SIGNOFF OPEN"*/"OWN CHECKS OPEN"*)
+        # Not signed off: every miss stands in signoff/pending with its figure
+        echo "MAKE SIGNOFF OPEN (not signed off): $verdict; $own_verdict" ;;
+    *)
+        echo "MAKE SIGNOFF FAIL: $verdict; $own_verdict"
+        exit 1 ;;
+esac
