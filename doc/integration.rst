@@ -17,10 +17,12 @@ whose straps are the supply pins.
 
 The block is not signed off. The views are built from the routed database
 of run v1, the RTL of commit d8ac87d taken from synthesis to GDS with the
-flow's defaults (the project's README, section 2). Its ``make signoff``
-gave SIGNOFF FAIL with 26 checks passed: the slack, electrical and antenna
-checks fail, and so do the block's own clock-tree and global-route checks
-(``signoff/pending``). Every figure below names the run that made it. Figures
+flow's defaults (the project's README, section 2). Run b1 built the same
+database again from an empty build folder and repeated every figure; its
+``make signoff`` gave SIGNOFF OPEN with 27 checks passed and ended MAKE
+SIGNOFF OPEN: the slack, electrical and antenna checks are open, and so
+are the block's own clock-tree and global-route checks, each miss listed
+with its figure in ``signoff/pending``. Every figure below names the run that made it. Figures
 given by the specification or the interface specification are fixed.
 
 2. Outline and pins

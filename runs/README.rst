@@ -106,6 +106,7 @@ u5         367223c   routed      -0.594 ns  -27.9     +0.17/-0.03  328       0  
 w1         7a63273   global rt.  -0.005 ns  -0.005    +0.28/+0.02  737       --      --          gain_trees.rst
 v1         d8ac87d   global rt.  +0.382 ns  0         +0.28/+0.02  310       --      --          page_end_relayout.rst
 v1         d8ac87d   routed      -0.120 ns  -2.6      +0.32/+0.03  310       0       0.946 mm2   page_end_relayout.rst
+b1         d8ac87d   routed      -0.120 ns  -2.6      +0.32/+0.03  310       0       0.946 mm2   page_end_relayout.rst
 =========  ========  ==========  =========  ========  ===========  ========  ======  ==========  ==================
 
 Runs ``fz``, ``h1``, ``h3``, ``s80``, ``s65`` and ``s66`` are on the frozen outline; their global-route
@@ -135,7 +136,7 @@ capacitance margins; ``u4``'s routed row is from ``signoff run --only
 timing,antenna`` alone. ``w1`` is the RTL with the restart register from
 synthesis with the flow of commit 7a63273 (no repair-pass margins), run to
 its last global-route pass. ``v1`` is the RTL with the page-end toggle from
-synthesis with the flow's defaults, routed and signed off. ``u1e`` is the full-form post-route ECO on ``u1`` with only the repair's
+synthesis with the flow's defaults, routed and signed off. ``b1`` is ``v1`` built again from an empty build folder with the flow of commit cf2e1b5, and repeats every figure (its record's section 7). ``u1e`` is the full-form post-route ECO on ``u1`` with only the repair's
 cells moving, stopped in its eighteenth detailed-route iteration (its DRC
 column: violations after the sixteenth).
 ``h2`` stopped in the tree stage's

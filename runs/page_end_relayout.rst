@@ -144,3 +144,30 @@ one ``u_ddm3`` output at ff.
 No post-route ECO ran. The route-stage clock ECO, whose extraction changed
 with this run's checks, was not run on ``v1``. The nominal clock figures of
 section 4 were not measured on any earlier run's database.
+
+7. Rebuilt from an empty build folder: run ``b1``
+-------------------------------------------------
+
+Run ``b1`` is ``make final`` of the default variant from an empty build
+folder, with the sources and flow of commit cf2e1b5 (12 threads), judged by
+``make signoff`` with ``SIGNOFF_BUILD=0`` (8 threads, 8 jobs) after the
+pending list was keyed as the sign-off command reads it. It repeats ``v1``:
+the overflow of the three global-route passes (271, 307, 310), the
+detailed route's violations after each of its 15 iterations (85,064 down
+to 0; 1 h 06 at 12 threads), and every figure of ``runs/signoff.csv``
+(setup -0.119961 ns, hold +0.027744 ns, 4,366,490 um of wire, 164.59 mW),
+as well as each failing item and the own clock figures of section 4.
+
+.. code-block:: text
+
+    SIGNOFF OPEN conga_ddm (not signed off): 27 passed; open: antenna,
+        slack, electrical; not applicable: frozen, rebuilt, levels, faults
+    OPEN macro_routes/overflow (row macro_routes/overflow)
+    OPEN clocks/insertion_ss (row clocks/insertion_ss)
+    OPEN clocks/offset_ss (row clocks/offset_ss)            three sinks
+    OWN CHECKS OPEN (2 checks, each miss in signoff/pending)
+    MAKE SIGNOFF OPEN (not signed off)
+
+The electrical check fails on twelve items, slew and capacitance at each
+of ss, tt and ff in both modes, each listed in ``signoff/pending`` with
+its figure. The shift mode's figures equal those of ``func``.
